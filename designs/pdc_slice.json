@@ -1,0 +1,43 @@
+{
+  "top": "pdc_slice",
+  "files": [
+    "rtl/pdc_pkg.sv",
+    "rtl/pdc_sync2.sv",
+    "rtl/pdc_clock_gate.sv",
+    "rtl/pdc_sram_256x128.sv",
+    "rtl/pdc_ring_node.sv",
+    "rtl/pdc_slice.sv",
+    "models/fakeram_256x128.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "w_rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "w_ring_rst_n", "active": "low", "sync": true}],
+  "bench": {
+    "top": "pdc_cache_tb",
+    "files": [
+      "rtl/pdc_sram_2048x39.sv",
+      "rtl/pdc_regfile_64x64.sv",
+      "rtl/pdc_reset_sync.sv",
+      "rtl/pdc_cache.sv",
+      "models/fakeram7_2048x39.sv",
+      "models/fakeregfile_64x64.sv",
+      "tb/pdc_ref_model.sv",
+      "tb/pdc_cache_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_slice0",
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/pdc_ref_model.sv",
+  "macros": ["fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/pdc_slice/config.mk", "sdc": ["constraints/pdc_slice.func.sdc"]},
+  "goal": {"figure": "bench_requests_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,548 @@
+Khambalia-PDC specification
+===========================
+
+Khambalia-PDC is the packet-delivery context cache of an 800G NIC port. It
+holds up to 4,096 live delivery contexts, each with a 64-packet receive
+window, and serves a receive and a transmit request stream at 850 MHz in
+ASAP7. The design is a top level, ``pdc_cache``, with four copies of one
+hardened slice, ``pdc_slice``, standing in an east-west row. Each slice is a
+4-way, 256-set cache of contexts. The top hashes or looks up each request,
+sends it east to its slice on a request lane, and returns the slice's answer
+on a response lane. Every request gets exactly one response, 16 cycles after
+it is accepted when nothing contends.
+
+This document is the specification. The interface description gives the
+ports and registers as a verifier sees them, and the bus plan the lanes
+between the levels.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1176 ps (850.3 MHz)
+     - request and response ports, slices, reverse map, reclaim
+   * - ``ring_clk``
+     - 10 ns
+     - register ring, asynchronous to ``clk``
+
+The functional mode is ``func``. In the scan shift mode, ``shift``, both
+clocks run at 10 ns with ``scan_en`` and ``test_mode`` at 1.
+
+``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the top. Each
+is synchronized in its own domain by two flops, registered once more at the
+top and distributed as a synchronous reset. Each slice registers its copies
+once more. Every other register has a synchronous reset or none, so that
+every functional register can become a scan flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - ingress, reverse-map engine, steering credits, free IDs, reclaim,
+       response registers, the slices' queues and pipelines, and the core
+       side of every ring node
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - the ring side of every ring node and the ring input control
+
+The 16-cycle figure covers the two synchronizer flops, the distribution
+register, the slice register and a margin for the release edge. Four ring
+cycles cover the ring side likewise. Both resets may be asserted together or
+alone, at any time and in any cycle of a transfer between the clocks.
+
+After ``rst_n`` is released, the core initializes:
+
+- every slice writes all 256 words of its tag macro to zero (all ways free),
+  one word a cycle;
+- the top writes all 64 rows of the free bitmap to ones;
+- the top reads every reverse-map word and writes it back to both copies
+  with both entries invalid and their generations advanced by one, two
+  cycles a word, about 4,100 cycles in all.
+
+``req_rx_ready`` and ``req_tx_ready`` stay low from reset until all of this
+is done. Context macros are not cleared, because a context word is only read
+behind a non-free way slot.
+
+A reset of the core alone forgets every context. Because the reverse-map
+generations advance, a local PDC ID issued before the reset answers
+``STALE`` after it, unless the same index has since been issued 16 times. A
+reset of the ring alone leaves the core running. A ring access that was under
+way is lost, and ``ring_in_ready`` stays low until every ring node has left
+reset (``ring_in`` accepts nothing while the logic behind it is in reset).
+
+Word formats
+------------
+
+Request, 112 bits
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 111:88
+     - fabric address of the peer
+   * - 87:72
+     - PDC ID: the peer's, or the local PDC ID when ``local`` is set
+   * - 71:40
+     - PSN
+   * - 39:35
+     - opcode, carried and not interpreted
+   * - 34
+     - first packet
+   * - 33
+     - close
+   * - 32
+     - local
+   * - 31:0
+     - request tag, returned in the response
+
+The peer key is the fabric address over the peer PDC ID, 40 bits. A local
+PDC ID is a 4-bit generation over a 12-bit index. The first-packet flag is
+ignored on a local request and on a close.
+
+Response, 96 bits
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 95:64
+     - request tag
+   * - 63:60
+     - result code
+   * - 59
+     - source port: 0 receive, 1 transmit
+   * - 58:43
+     - local PDC ID
+   * - 42:11
+     - window base PSN after the update
+   * - 10:4
+     - advance: how far the base moved, 0 to 64
+   * - 3:0
+     - zero
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Result
+     - Local ID, base and advance
+   * - 0
+     - ``ACCEPTED``: the PSN's bit is set and the window advanced past the
+       run of received PSNs
+     - the context's
+   * - 1
+     - ``DUPLICATE``: the PSN lies below the window or its bit is set
+     - the context's, advance 0
+   * - 2
+     - ``OUT_OF_WINDOW``: the PSN lies 64 or more beyond the base
+     - the context's, advance 0
+   * - 3
+     - ``CREATED``: a new context, with this PSN as its first packet
+     - the new ID, base PSN + 1, advance 1
+   * - 4
+     - ``NO_CONTEXT``: a miss without the first-packet flag
+     - zero
+   * - 5
+     - ``NACK_RESOURCE``: a miss with the first-packet flag, and no free way
+       in the set or no local ID
+     - zero
+   * - 6
+     - ``CLOSING``: the context is closing and nothing changed
+     - the context's, advance 0
+   * - 7
+     - ``STALE``: the local ID names no live context
+     - the request's ID, base and advance zero
+   * - 8
+     - ``CLOSE_NOTICE``: a close moved an active context to closing
+     - the context's, advance 0
+
+Tag word, context word and map entry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The CRC-10 of the peer key (polynomial 0x233, initial value zero, key bit
+39 first, no reflection) gives the slice (CRC bits 9:8) and the set (bits
+7:0). The key is recovered from the CRC and the key's upper 30 bits, so a way
+stores those 30 bits as its tag.
+
+A tag word holds four 32-bit way slots, way 0 in bits 31:0. A slot is the
+2-bit state (0 free, 1 active, 2 closing) over the 30-bit tag. A context word
+is 16 zero bits, the context's 16-bit local ID, the 32-bit base PSN and the
+64-bit receive bitmap, from the top bit down. Bitmap bit 0 stands for the
+base PSN and is clear between updates. The close state of a context is its
+slot's state.
+
+A reverse-map entry is 17 bits: valid, slice (2), set (8), way (2) and
+generation (4), from the top bit down. A word holds the entries of indices
+2n (bits 16:0) and 2n+1 (bits 33:17); bits 38:34 are zero.
+
+Lane words
+~~~~~~~~~~
+
+A lane request is 134 bits and a lane response 128 bits. Their fields are
+``lane_request_t`` and ``lane_response_t`` in the RTL package. A lane
+response is the 96-bit port response under the internal fields that the top
+strips: valid, the kind (port response or free-way completion), slice, set,
+way, the freed flag of a completion, and an unused local ID with its valid
+bit.
+
+Pipeline and latency
+--------------------
+
+Edges are counted from the one that accepts the request, for a request to
+slice k (0 to 3) with no contention.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Place
+     - Action
+   * - 0
+     - top ingress
+     - request registered (accepted)
+   * - 1
+     - top ingress
+     - CRC-10 registered, reverse-map read launched
+   * - 2
+     - top ingress
+     - map entry registered, request resolved to slice, set and way
+   * - 3
+     - top steering
+     - lane output register, credit taken
+   * - 4+k
+     - slice k
+     - west request station captures the lane
+   * - 11-k
+     - slice k
+     - issue: tag macro and four context macros read
+   * - 12-k
+     - slice k
+     - stage A register: bypass, tag compare, way select, window test
+   * - 13-k
+     - slice k
+     - stage B register: bitmap set, window advance, response built
+   * - 14-k
+     - slice k
+     - response in the slice's west response station, write-back launched
+   * - 15
+     - top
+     - response port register
+   * - 16
+     - transport engine
+     - response taken
+
+The latency at the ports is 16 cycles for every slice, counted from the
+accepting edge to the edge at which the transport engine takes the response.
+There is no spare cycle, so every hop closes in one cycle.
+
+Top
+---
+
+Ingress
+~~~~~~~
+
+Each request port has a skid register, so that ``ready`` comes from a flop.
+A request is accepted on an edge where valid and ready are both high.
+
+A key request is hashed. A local request reads the reverse-map copy of its
+port (``revmap0`` for receive, ``revmap1`` for transmit) at the entry's
+index, and goes to the slice, set and way that the entry holds, valid or
+not. The top never answers a request itself.
+
+A key request with the first-packet flag and no close flag takes a local ID
+from the free-ID queue at edge 2. When the queue is empty, the request
+waits at edge 2 while any of the 4,096 IDs is unbound (in the bitmap, the
+queue, or attached to a request in flight). It goes without an ID only when
+every ID is bound to a context. A hit then proceeds as usual, and a miss that
+would create returns ``NACK_RESOURCE``.
+
+Reverse map
+~~~~~~~~~~~
+
+Each macro holds a full copy of the map, one copy per port, so local reads
+of the two ports never meet. Map operations come from one ordered queue. An
+operation reads one copy in one cycle and, if it changes the word, writes both
+copies in a later cycle. It has priority over local reads in the cycles that
+it uses. Its read goes to the copy whose port has no local read waiting, and
+to ``revmap0`` when both or neither have one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Raised by
+     - Effect on the entry
+   * - create
+     - a ``CREATED`` response at the top
+     - valid, with the slice, set, way and the ID's generation
+   * - clear
+     - a ``CLOSE_NOTICE`` response, through the reclaim engine
+     - only if valid with the notice's generation: valid cleared,
+       generation advanced
+   * - generation read
+     - the free-ID refill
+     - none; the entry's generation becomes the ID's
+   * - initialize
+     - reset
+     - valid cleared, generation advanced
+
+A create's response reaches the top at edge 15, and the transport engine
+may send a local request with the new ID from edge 16, before the create's
+write has landed. A local read whose index equals that of a queued or running
+create therefore takes its entry from that create and not from the macro.
+Without this, the read could find the old location and answer ``STALE`` for a
+live context.
+
+Steering and credits
+~~~~~~~~~~~~~~~~~~~~
+
+Lane A carries the receive port's requests and lane B the transmit port's.
+The top holds 16 credits for each slice, one for each queue entry. A lane
+request takes a credit of its slice at edge 3, and the lane response that it
+causes returns it. A request whose slice has no credit waits at edge 2.
+
+The reclaim engine's free-way commands use the lanes too, with credits. A
+command takes lane B in a cycle where the transmit port has no request ready
+at edge 2, or else after the command has waited 8 cycles.
+
+Free IDs
+~~~~~~~~
+
+The free bitmap holds one bit per ID index, 64 rows of 64 bits in the
+``fakeregfile_64x64`` macro. A set bit is a free index. A refill engine reads
+a row with a free bit, clears the bit with a masked write, reads the
+index's generation from the map and pushes the ID into an 8-entry free-ID
+queue. An ID that came back unused in a lane response returns to the queue,
+or to the bitmap when the queue is full.
+
+Reclaim
+~~~~~~~
+
+A ``CLOSE_NOTICE`` response at the top starts a reclaim of the context's ID,
+in order:
+
+1. the clear operation on the reverse map;
+2. a free-way command to the slice, set and way, with the local ID;
+3. on a completion that reports the way freed, the ID's bit is set in the
+   free bitmap.
+
+The slice frees the way only if it is still closing with the same local ID.
+A completion without the freed flag returns nothing to the pool.
+
+Response ports
+~~~~~~~~~~~~~~
+
+Lane A drives ``rsp_a`` and lane B drives ``rsp_b`` through the response port
+registers at edge 15. A free-way completion takes its lane's slot and is not
+presented (valid low). The response ports have no ready.
+
+Slice
+-----
+
+Stations
+~~~~~~~~
+
+Each lane passes one register in every slice, for requests going east and
+responses going west. A slice takes from both request stations the words
+whose slice field equals its position ``w_pos`` and passes every word on
+unchanged. Lane A's word is ahead of lane B's when both arrive in one cycle.
+
+Queue and issue
+~~~~~~~~~~~~~~~
+
+Each request for the slice waits in a 16-entry queue until edge 11-k, that
+is 7-2k cycles after its station captured it, so that every slice answers at
+the same latency. The queue issues in order. An issue follows the previous
+one by exactly two cycles or by four or more, never three, because the
+previous lookup writes back on the third edge. A request that falls due
+there waits one cycle. Issue also stops while the response holding register
+is full.
+
+Lookup and update
+~~~~~~~~~~~~~~~~~
+
+An issue reads the tag word and all four context words of the set. Stage A
+compares tags, selects the way and tests the window. Stage B sets the
+bitmap, advances the window, builds the response and the write data, and the
+macros are written at issue + 3 when a word changed.
+
+The next lookup reads at issue + 2, before the write lands. When its set
+equals the previous lookup's, stage A takes the tag word and the written
+context from the previous stage B register instead of the macro data. A
+lookup that issues four or more cycles later reads the written data from the
+macros, so one level of bypass is enough. The loop from stage B through the
+bypass into stage A is two cycles long and cannot be pipelined further.
+
+The window test takes the offset of the PSN from the base modulo 2^32:
+
+- an offset of 2^31 or more is a duplicate below the window;
+- an offset of 64 or more is out of window;
+- an offset whose bitmap bit is set is a duplicate;
+- otherwise the bit is set, and the window advances past the run of ones
+  from bit 0: the base grows by the run's length and the bitmap shifts down
+  by it.
+
+Key requests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ways with the key
+     - Request
+     - Result
+   * - active
+     - close
+     - ``CLOSE_NOTICE``, the way becomes closing
+   * - active
+     - other
+     - window update
+   * - closing only, or none
+     - first packet with an ID, a free way in the set
+     - ``CREATED`` in the lowest free way, with base PSN + 1
+   * - closing only, or none
+     - first packet, no free way or no ID
+     - ``NACK_RESOURCE``
+   * - closing only
+     - other
+     - ``CLOSING``
+   * - none
+     - other
+     - ``NO_CONTEXT``
+
+A lookup by key prefers the active way over a closing one of the same key,
+so a create that races a close of the same peer takes a new way.
+
+Local requests go to the way that the map entry names. If the way is free or
+its context's ID differs from the request's in any of the 16 bits, the
+result is ``STALE``. A closing way answers ``CLOSING``. An active way answers
+a close with ``CLOSE_NOTICE`` and any other request with the window update.
+
+A free-way command frees its way only if the way is closing and its
+context's ID equals the command's. The completion reports whether it did.
+
+An attached ID that the lookup does not use returns in the lane response.
+
+Response injection
+~~~~~~~~~~~~~~~~~~
+
+The slice puts its response into lane A if the word arriving from the east in
+that cycle is empty, else into lane B if that one is, else it keeps the
+response in its holding register and stops issuing. Responses already on a
+lane always pass.
+
+Order
+-----
+
+The requests of one port reach each slice in the order of acceptance, and a
+slice processes its requests in the order they arrive, lane A ahead of lane B
+in one cycle. Two requests of one port to one context therefore take effect
+in acceptance order. Between the ports the order is free: a request can wait
+at edge 2 for a credit, a map operation or an ID while the other port goes
+on. Responses of different slices can leave in any order, and a response can
+leave on either lane, so a user matches responses by request tag.
+
+Workload
+--------
+
+The sustained workload offers each port a request in every cycle over
+uniformly hashed peers: 46% local requests and 46% key requests to
+established contexts, 4% first packets of new peers and 4% closes. The
+accepted requests per cycle over the measured window must be at least 1.5.
+
+Register ring
+-------------
+
+The ring is a 16-bit daisy chain on ``ring_clk``. It runs from ``ring_in``
+through the top's node (node 0), the slices' nodes 1 to 4 (slice 0 to 3) and
+back through the top to ``ring_out``. A transfer is a packet of two words on
+consecutive cycles: a header and a data word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - 15
+     - write
+   * - 14:12
+     - node
+   * - 11:10
+     - status, 0 on the way in: 1 done, 2 core registers in reset, 3 no such
+       register
+   * - 9:8
+     - zero
+   * - 7:0
+     - register address
+
+The addressed node performs the access, sets the status and, for a read,
+puts the value into the data word. Other nodes pass the packet on. The ring
+holds one packet at a time. ``ring_in_ready`` is low while a packet is in the
+ring and while any node is in reset. A packet that returns with status 0 was
+addressed to no node.
+
+The registers live in the ``clk`` domain. A node reaches them through a
+four-phase request and acknowledge handshake, with the address and data held
+stable while the request is high. The node answers status 2 when its core is
+in reset, and abandons a handshake whose core enters reset. Before starting a
+handshake it waits for the acknowledge to be low, so a handshake cut short
+by either reset ends cleanly. A write that is cut short by a core reset may
+or may not have taken effect.
+
+Scan
+----
+
+Eight chains run through the top and all four slices in order, from
+``scan_in`` to ``scan_out``: chains 0 to 6 hold ``clk`` registers and chain 7
+holds ``ring_clk`` registers. Chains of one clock are balanced within 5%.
+Synchronizer flops are not in any chain. In test mode the macros are not
+enabled, so capture cycles write no memory.
+
+The flow replaces flops by scan flops and stitches them by location, because
+OpenROAD's scan replacement fails on ASAP7. Clock gates use
+``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Count
+     - Access
+   * - tag
+     - ``fakeram_256x128``
+     - 1 a slice
+     - read at issue, written at issue + 3 on create, close or free
+   * - ctx0 to ctx3
+     - ``fakeram_256x128``
+     - 4 a slice
+     - read at issue, the updated way written at issue + 3
+   * - revmap0, revmap1
+     - ``fakeram7_2048x39``
+     - 2
+     - one copy per port, written together by the map operations
+   * - freemap
+     - ``fakeregfile_64x64``
+     - 1
+     - one row read and one masked row write a cycle
+
+The platform's SRAM models OR a write into the old word, and the platform's
+register-file model has other ports, so simulation uses models of our own
+with the macros' names and pins.
