@@ -56,7 +56,9 @@ every functional register can become a scan flop.
      - the ring side of every ring node and the ring input control
 
 The 16-cycle figure covers the two synchronizer flops, the distribution
-register, the slice register and a margin for the release edge. Four ring
+register, the slice register and a margin for the release edge. It is also
+longer than one ``ring_clk`` period (18.8 ns against 10 ns), so every ring
+node sees a core reset through its own synchronizer. Four ring
 cycles cover the ring side likewise. Both resets may be asserted together or
 alone, at any time and in any cycle of a transfer between the clocks.
 
@@ -75,9 +77,10 @@ behind a non-free way slot.
 
 A reset of the core alone forgets every context. Because the reverse-map
 generations advance, a local PDC ID issued before the reset answers
-``STALE`` after it, unless the same index has since been issued 16 times. A
+``STALE`` after it, unless the index's generation has since advanced 16
+times (once for each reclaim and once for each core reset). A
 reset of the ring alone leaves the core running. A ring access that was under
-way is lost, and ``ring_in_ready`` stays low until every ring node has left
+way is lost, and ``ring_in_ready`` stays low until the ring side of every node has left
 reset (``ring_in`` accepts nothing while the logic behind it is in reset).
 
 Word formats
@@ -483,7 +486,7 @@ consecutive cycles: a header and a data word.
      - node
    * - 11:10
      - status, 0 on the way in: 1 done, 2 core registers in reset, 3 no such
-       register
+       register or a write to a read-only one
    * - 9:8
      - zero
    * - 7:0
@@ -492,7 +495,9 @@ consecutive cycles: a header and a data word.
 The addressed node performs the access, sets the status and, for a read,
 puts the value into the data word. Other nodes pass the packet on. The ring
 holds one packet at a time. ``ring_in_ready`` is low while a packet is in the
-ring and while any node is in reset. A packet that returns with status 0 was
+ring and while the ring side of any node is in reset. The data word comes
+back unchanged for status 0, 2 and 3 and for a write. The registers of every
+node are listed in the interface description. A packet that returns with status 0 was
 addressed to no node.
 
 The registers live in the ``clk`` domain. A node reaches them through a
@@ -500,8 +505,9 @@ four-phase request and acknowledge handshake, with the address and data held
 stable while the request is high. The node answers status 2 when its core is
 in reset, and abandons a handshake whose core enters reset. Before starting a
 handshake it waits for the acknowledge to be low, so a handshake cut short
-by either reset ends cleanly. A write that is cut short by a core reset may
-or may not have taken effect.
+by either reset ends cleanly. A write cut short by a core reset leaves the
+register at its reset value. A write cut short by a ring reset may or may not
+have taken effect.
 
 Scan
 ----

@@ -1,0 +1,138 @@
+Khambalia-PDC design review
+===========================
+
+The architecture plan was reviewed before any design work by independent
+reviewers who were given only the requirements and the plan. Each worked
+concrete cases through it step by step, one on ordinary operation, one on
+limits, errors and mode changes, and one against the budgets, and reported
+only faults shown by a failing case. Their fifteen reports merge into eleven
+findings, R1 to R11. A second round of cases, found by reading the plan,
+added S1 to S3. The plan was fixed after each round.
+
+Bench runs are named by their ``+test=`` plusarg. The protocol models are
+``model/messages.m`` and ``model/pipeline.m``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A request held until three cycles after the previous issue reads the
+       single-port macros on the edge where the previous lookup writes back.
+       The update is lost, or a peer is created twice. About 15% of issue
+       gaps are three at 1.5 requests a cycle.
+     - high
+     - An issue follows the previous one by two cycles or by four or more.
+       A request due on the third cycle waits one.
+     - ``model/pipeline.m``, ``back_to_back``
+   * - R2
+     - Two closes of one context each raise a notice. The second reclaim
+       clears the map entry of the index's next owner and frees the index a
+       second time, so one ID is handed out twice.
+     - high
+     - A notice only on active to closing. The map clear only on a valid
+       entry with the notice's generation. The free bit only on a completion
+       that reports the way freed.
+     - ``model/messages.m``, ``close_race``
+   * - R3
+     - With 4 ways there are 4,096 ways for 4,096 IDs. When all are in use a
+       first packet waits forever for an ID, and the closes queued behind it
+       can never free one.
+     - high
+     - With every ID bound, the request goes without an ID. A hit is served
+       and a miss gets ``NACK_RESOURCE``.
+     - ``full``
+   * - R4
+     - Two reverse-map banks split by index bit 0 meet half the time under
+       local-ID traffic on both ports, which caps the rate at 1.5 before the
+       map writes take their cycles.
+     - medium
+     - Each macro holds a full copy of the map, one per port. A write reads
+       one copy and writes both, ahead of reads.
+     - ``workload``
+   * - R5
+     - After a core reset alone the map clear writes constants, so index 5
+       is reissued with generation 0 and a late packet for the old ID
+       updates the new context.
+     - medium
+     - The reset clear reads every word and writes it back invalid with its
+       generations advanced. Ready stays low until it ends.
+     - ``reset_core``
+   * - R6
+     - Five macros in one row need three pin channels of at least 27.5 um in
+       total, and a 98 um slice leaves 14.4 um.
+     - high
+     - Two rows. A facing pair and the tag in the north row, a facing pair
+       flipped about x in the south row, with channels of about 16 um and
+       8 um.
+     - ``scripts/check_floorplan.tcl``, the slice placement and global
+       route runs in ``runs/``
+   * - R7
+     - The response register loads at edge 15 and the transport engine takes
+       it at 16, so the planned spare cycle would make the latency 17.
+     - medium
+     - The latency is 16 at the ports with no spare cycle, and every hop
+       closes in one cycle.
+     - ``latency``
+   * - R8
+     - The locked cell count is the tool's planned size with a bar at 1.5
+       times, so locking twice the estimate allows three times.
+     - low
+     - No change. Synthesis settings alone move the count by half, so twice
+       the estimate stays as a ceiling, and the count is reported against
+       the estimate.
+     - the cell count of the first synthesis in ``runs/``
+   * - R9
+     - A second first packet for one peer hits and must return its unused
+       ID, and a create's map write needs slice, set and way. The 96-bit
+       response has no room for them.
+     - medium
+     - The lane response carries internal fields (kind, slice, set, way,
+       unused ID and its valid bit) that the top strips.
+     - ``close_race``
+   * - R10
+     - A stale local ID rejected at the top needs a response slot while both
+       lanes are full from the slices, and with valid-only ports it is lost.
+     - medium
+     - The top never answers. A cleared entry keeps its location, every
+       local request goes to its slice, and the slice answers ``STALE`` or
+       ``CLOSING``.
+     - ``stale_load``
+   * - R11
+     - With the ring output on the slice's west edge, the hop to the next
+       slice's ring input crosses 98 um of slice on the slice's own layers.
+     - low
+     - Ring and scan outputs leave on the east edge, level with the west
+       inputs. Only slice 3's returns cross the slices, on M6 and M7.
+     - ``scripts/check_floorplan.tcl`` (pin sides), the top placement runs
+       in ``runs/``
+   * - S1
+     - A local request sent just after a ``CREATED`` response reads the map
+       before the create's write lands and answers ``STALE`` for a live
+       context.
+     - high
+     - A local read takes the entry of a queued or running create with the
+       same index (specification, "Reverse map").
+     - ``map_race``
+   * - S2
+     - The free-ID queue refills at about one ID a cycle, so a burst of
+       creates gets ``NACK_RESOURCE`` with thousands of ways free.
+     - medium
+     - A first packet waits at edge 2 for an ID while any ID is unbound, and
+       goes without one only when all 4,096 are bound (specification,
+       "Ingress").
+     - ``id_supply``
+   * - S3
+     - The ring input could not refuse a word while the nodes were still in
+       reset after ``ring_rst_n``, so an early access was lost and the master
+       hung.
+     - high
+     - ``ring_in_ready`` added, low during reset and until every node has
+       left it. A node answers status 2 while its core registers are in
+       reset.
+     - ``reset_ring``, ``reset_core``
