@@ -2,26 +2,61 @@
   "top": "pdc_slice",
   "files": [
     "rtl/pdc_pkg.sv",
+    "rtl/pdc_slice_pkg.sv",
     "rtl/pdc_sync2.sv",
     "rtl/pdc_clock_gate.sv",
     "rtl/pdc_sram_256x128.sv",
     "rtl/pdc_ring_node.sv",
+    "rtl/pdc_slice_inject.sv",
+    "rtl/pdc_slice_lookup.sv",
+    "rtl/pdc_slice_queue.sv",
+    "rtl/pdc_slice_registers.sv",
+    "rtl/pdc_slice_request_station.sv",
+    "rtl/pdc_slice_update.sv",
     "rtl/pdc_slice.sv",
     "models/fakeram_256x128.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "w_rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "w_ring_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "w_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "w_ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "pdc_cache_tb",
     "files": [
+      "rtl/pdc_reset_sync.sv",
       "rtl/pdc_sram_2048x39.sv",
       "rtl/pdc_regfile_64x64.sv",
-      "rtl/pdc_reset_sync.sv",
+      "rtl/pdc_top_freeid.sv",
+      "rtl/pdc_top_ingress.sv",
+      "rtl/pdc_top_queue.sv",
+      "rtl/pdc_top_reclaim.sv",
+      "rtl/pdc_top_registers.sv",
+      "rtl/pdc_top_reset.sv",
+      "rtl/pdc_top_response.sv",
+      "rtl/pdc_top_revmap.sv",
+      "rtl/pdc_top_ring.sv",
+      "rtl/pdc_top_steer.sv",
       "rtl/pdc_cache.sv",
       "models/fakeram7_2048x39.sv",
       "models/fakeregfile_64x64.sv",
@@ -31,13 +66,28 @@
     "inc": [],
     "instance": "dut.u_slice0",
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/pdc_ref_model.sv",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/pdc_slice/config.mk", "sdc": ["constraints/pdc_slice.func.sdc"]},
-  "goal": {"figure": "bench_requests_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/pdc_slice/config.mk",
+    "sdc": [
+      "constraints/pdc_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_requests_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
