@@ -68,7 +68,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=back_to_back",
+      "+test=close_race",
+      "+test=full",
+      "+test=stale_load",
+      "+test=map_race",
+      "+test=id_supply",
+      "+test=ring",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both"
     ]
   },
   "spec": "doc/plan.rst",

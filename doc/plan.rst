@@ -319,6 +319,9 @@ The top holds 16 credits for each slice, one for each queue entry. A lane
 request takes a credit of its slice at edge 3, and the lane response that it
 causes returns it. A request whose slice has no credit waits at edge 2.
 
+A close request also waits at edge 2 while the 16-entry reclaim queue could
+not hold a notice from every close in flight.
+
 The reclaim engine's free-way commands use the lanes too, with credits. A
 command takes lane B in a cycle where the transmit port has no request ready
 at edge 2, or else after the command has waited 8 cycles.
@@ -328,10 +331,18 @@ Free IDs
 
 The free bitmap holds one bit per ID index, 64 rows of 64 bits in the
 ``fakeregfile_64x64`` macro. A set bit is a free index. A refill engine reads
-a row with a free bit, clears the bit with a masked write, reads the
-index's generation from the map and pushes the ID into an 8-entry free-ID
-queue. An ID that came back unused in a lane response returns to the queue,
-or to the bitmap when the queue is full.
+a row with a free bit, clears the bit with a masked write, reads the index's
+generation from the map and pushes the ID into an 8-entry free-ID queue. The
+generation read uses the map only while no map operation is queued, which is
+safe because an index in the bitmap has no create or clear pending. The
+refill gives one ID every two cycles while the map is idle, and about one
+every four cycles under a long run of creates, since each create also takes
+a map read and write.
+
+At most eight IDs are out of the bitmap and not yet written into the map, so
+an ID that comes back unused in a lane response always fits into the queue,
+and the map operation queue needs at most nine entries (eight creates and a
+clear).
 
 Reclaim
 ~~~~~~~
@@ -456,7 +467,7 @@ slice processes its requests in the order they arrive, lane A ahead of lane B
 in one cycle. Two requests of one port to one context therefore take effect
 in acceptance order. Between the ports the order is free: a request can wait
 at edge 2 for a credit, a map operation or an ID while the other port goes
-on. Responses of different slices can leave in any order, and a response can
+on, and a close can wait for room in the reclaim queue. Responses of different slices can leave in any order, and a response can
 leave on either lane, so a user matches responses by request tag.
 
 Workload
