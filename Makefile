@@ -1,0 +1,39 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+THREADS ?= 6
+SIGNOFF_OUT := build/signoff_ci
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci function four-state early floorplan-check model signoff clean
+
+# CONTINUOUS INTEGRATION
+ci: function four-state ci-flow early floorplan-check
+
+function:
+	signoff run signoff/pdc_slice.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/pdc_slice
+	signoff run signoff/pdc_cache.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/pdc_cache
+
+four-state:
+	tests/four_state/run.sh
+
+early: slice-place cache-synth
+	signoff run signoff/pdc_slice.toml --early build/pdc_slice/3_2_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/pdc_slice.early
+	signoff run signoff/pdc_cache.toml --early build/pdc_cache/synth/1_2_yosys.v -j $(THREADS) --out $(SIGNOFF_OUT)/pdc_cache.early
+
+floorplan-check: slice-place cache-place
+	openroad -exit -no_init scripts/check_floorplan.tcl
+	tests/floorplan_check_fails.sh
+
+# LEVELS
+include mk/pdc_slice.mk
+include mk/pdc_cache.mk
+include model/model.mk
+
+# SIGN-OFF
+signoff: slice-final cache-final
+	signoff run signoff/pdc_slice.toml -j $(THREADS)
+	signoff run signoff/pdc_cache.toml -j $(THREADS)
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,66 @@
+Runs
+====
+
+Each run that decided something has a record of its own. Timing is at SS
+with ideal clocks and placement parasitics until a clock tree exists, and
+rests on the typical-only SRAM views, so every figure below is an estimate.
+Overflow is that of the global router. No run has reached detailed routing,
+so there is no DRC count yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level and outline (um)
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - slice_outline, first floorplan
+     - slice, 98.01 x 196.56
+     - placement, global route
+     - -6.6
+     - -39.2
+     - not recorded
+     - 9,921
+     - not run
+     - 3,259
+   * - slice_outline, corridors
+     - slice, 98.01 x 214.65
+     - placement, global route
+     - -3.3
+     - -3.3
+     - +25.4
+     - 0
+     - not run
+     - 3,230
+   * - slice_place
+     - slice, 93.96 x 214.65
+     - placement, global route
+     - +49.2
+     - 0
+     - +25.7
+     - 0
+     - not run
+     - 3,266
+   * - top_channels, soft blockages
+     - top, 523.6 x 219.0
+     - placement
+     - +52.9
+     - 0
+     - +5.3
+     - not routed
+     - not run
+     - 2,766
+   * - top_place
+     - top, 523.6 x 219.0
+     - placement
+     - +78.0
+     - 0
+     - +15.2
+     - not routed
+     - not run
+     - 2,744
