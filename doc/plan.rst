@@ -298,7 +298,7 @@ to ``revmap0`` when both or neither have one.
      - only if valid with the notice's generation: valid cleared,
        generation advanced
    * - generation read
-     - the free-ID refill
+     - the free-ID refill, outside the queue (see "Free IDs")
      - none; the entry's generation becomes the ID's
    * - initialize
      - reset
@@ -307,7 +307,8 @@ to ``revmap0`` when both or neither have one.
 A create's response reaches the top at edge 15, and the transport engine
 may send a local request with the new ID from edge 16, before the create's
 write has landed. A local read whose index equals that of a queued or running
-create therefore takes its entry from that create and not from the macro.
+create therefore takes its entry from the youngest such create and not from
+the macro.
 Without this, the read could find the old location and answer ``STALE`` for a
 live context.
 
@@ -333,8 +334,12 @@ The free bitmap holds one bit per ID index, 64 rows of 64 bits in the
 ``fakeregfile_64x64`` macro. A set bit is a free index. A refill engine reads
 a row with a free bit, clears the bit with a masked write, reads the index's
 generation from the map and pushes the ID into an 8-entry free-ID queue. The
-generation read uses the map only while no map operation is queued, which is
-safe because an index in the bitmap has no create or clear pending. The
+generation read uses the map only while no map operation is queued or
+running. This is safe because an index in the bitmap has no create or clear
+pending (see "Reclaim"). The refill reads the next row only after its masked
+clear has been written, so one free bit is never taken twice. Bit sets from
+completions, up to two a cycle, are queued and share the write port with the
+refill's clear. The
 refill gives one ID every two cycles while the map is idle, and about one
 every four cycles under a long run of creates, since each create also takes
 a map read and write.
@@ -355,7 +360,12 @@ in order:
 3. on a completion that reports the way freed, the ID's bit is set in the
    free bitmap.
 
-The slice frees the way only if it is still closing with the same local ID.
+The free-way command is sent only after the clear has been written to both
+map copies, and at most one clear is queued or running at a time. Otherwise
+the completion could set the free bit while the clear still waits behind
+creates, and the refill would read the old generation and issue the same ID
+again. The slice frees the way only if it is still closing with the same
+local ID.
 A completion without the freed flag returns nothing to the pool.
 
 Response ports
