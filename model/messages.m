@@ -112,7 +112,7 @@ var
   ids_out: 0..IDS_OUT;
   reclaims: array [reclaim_slot_t] of reclaim_t;
 
--- HELPERS
+-- FUNCTIONS
 procedure push_lane(port: port_t; request: request_t);
 begin
   assert lane[port].count < CREDITS "lane overflow";
