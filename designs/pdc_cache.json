@@ -87,7 +87,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram7_2048x39",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "pdc_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -38,8 +38,8 @@ module pdc_slice_lookup
   end
 
   // BYPASS
-  logic [127:0] tag_word;
-  context_t     context_word [4];
+  logic [127:0]   tag_word;
+  context_t [3:0] context_word;
 
   assign tag_word = bypass ? update.tag_word : tag_read;
 
@@ -53,12 +53,12 @@ module pdc_slice_lookup
   end
 
   // WAY MATCH
-  way_slot_t  slot [4];
-  logic [3:0] active_hit;
-  logic [3:0] closing_hit;
-  logic [3:0] free;
-  logic [3:0] named;
-  logic [3:0] owner;
+  way_slot_t [3:0] slot;
+  logic [3:0]      active_hit;
+  logic [3:0]      closing_hit;
+  logic [3:0]      free;
+  logic [3:0]      named;
+  logic [3:0]      owner;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
@@ -243,7 +243,7 @@ module pdc_slice_lookup
     next.report_context = hit_active | local_closing | key_closing;
     next.report_request_id = request.command | local_stale | create;
     next.slot_write = freeable | close_notice | create;
-    next.slot_state = create ? WAY_ACTIVE : (close_notice ? WAY_CLOSING : WAY_FREE);
+    next.slot_state = way_state_t'(create ? WAY_ACTIVE : (close_notice ? WAY_CLOSING : WAY_FREE));
     next.key_tag = request.key_tag;
     next.freed = freeable;
     next.unused_id_valid = key & request.first & ~request.close & request.id_valid & ~create;

@@ -102,17 +102,30 @@ module pdc_slice_update
   end
 
   // TAG WORD
-  logic [127:0] tag_word;
-  way_slot_t    slot;
+  logic [3:0][31:0] old_slots;
+  logic [3:0][31:0] tag_word;
+  way_slot_t        slot;
 
+  assign old_slots = lookup.tag_word;
+
+  // The slot is picked and written back by comparing the way with each
+  // index. A variable part-select here comes out of Yosys as a shift by a
+  // negative amount that Verilator reads as zero, and Icarus rejects it on a
+  // struct member.
   always_comb begin
-    slot = lookup.tag_word[32*lookup.way +: 32];
+    slot = '0;
+    for (int w = 0; w < 4; w++) begin
+      if (lookup.way == 2'(w))
+        slot = old_slots[w];
+    end
     slot.state = lookup.slot_state;
     if (lookup.create)
       slot.key_tag = lookup.key_tag;
-    tag_word = lookup.tag_word;
-    if (lookup.slot_write)
-      tag_word[32*lookup.way +: 32] = slot;
+    tag_word = old_slots;
+    for (int w = 0; w < 4; w++) begin
+      if (lookup.slot_write && (lookup.way == 2'(w)))
+        tag_word[w] = slot;
+    end
   end
 
   // NEXT UPDATE
