@@ -17,9 +17,9 @@ function:
 four-state:
 	tests/four_state/run.sh
 
-early: slice-place cache-synth
+early: slice-place cache-place
 	signoff run signoff/pdc_slice.toml --early build/pdc_slice/3_2_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/pdc_slice.early
-	signoff run signoff/pdc_cache.toml --early build/pdc_cache/synth/1_2_yosys.v -j $(THREADS) --out $(SIGNOFF_OUT)/pdc_cache.early
+	signoff run signoff/pdc_cache.toml --early build/pdc_cache/3_2_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/pdc_cache.early
 
 floorplan-check: slice-place cache-place
 	openroad -exit -no_init scripts/check_floorplan.tcl
