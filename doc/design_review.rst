@@ -136,3 +136,23 @@ Bench runs are named by their ``+test=`` plusarg. The protocol models are
        left it. A node answers status 2 while its core registers are in
        reset.
      - ``reset_ring``, ``reset_core``
+   * - M1
+     - Found by the message model, not by a reviewer. A close right after a
+       create queues its map clear behind the create. If the free-way
+       command leaves before the clear is written, the completion sets the
+       free bit, the refill reads the old generation and the same 16-bit ID
+       is issued twice.
+     - high
+     - The command leaves only after the clear is written to both copies,
+       and one clear at a time is queued or running.
+     - ``model/messages.m``, ``close_race``
+   * - P1
+     - Found by the first global route of the slice, not by a reviewer. The
+       28 um band between the macro rows of a 98 x 196 um slice is the only
+       horizontal path across the first macro column. 1,077 nets cross it
+       on about 980 tracks, and global route overflowed by 9,921.
+     - high
+     - The slice became 93.96 x 214.65 um, with a 38 um band and a 4 um
+       corridor of rows at each macro end. This changes the outline of the
+       architecture and has not yet had an independent review.
+     - ``runs/slice_outline.rst``, ``scripts/check_floorplan.tcl``

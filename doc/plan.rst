@@ -573,3 +573,38 @@ Memories
 The platform's SRAM models OR a write into the old word, and the platform's
 register-file model has other ports, so simulation uses models of our own
 with the macros' names and pins.
+
+Floorplan
+---------
+
+The four slices stand in an east-west row, west of them the top region with
+all block ports on its west edge, and a 10 um channel after the top region
+and after every slice. The bus plan derives the figures below from the first
+synthesis and the first global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+     - Contents
+   * - slice
+     - 93.96 x 214.65
+     - five macros in two rows, the lookup pipeline in a 38 um middle band,
+       stations in the west and east strips, utilization 51% placed
+   * - top die
+     - 523.6 x 219.0
+     - top region, four slices, five channels
+   * - channel
+     - 10.0 wide
+     - rows with taps for the top's repeaters and tie cells only
+
+The plan's first slice outline, about 98 x 196 um, overflowed global route,
+because the 28 um band between the macro rows is the only horizontal path
+across the first macro column and 1,077 nets cross it. We made the slice
+taller and narrower to give the band 38 um and the macro ends a corridor of
+rows each. The review table lists this change.
+
+Slices route M1 to M5 and take their supply on M5 straps. The top routes to
+M7 and uses M6 and M7 over the slices for clocks, resets and the returns of
+the ring and scan from slice 3. M8 and M9 carry the supply over the whole die.
