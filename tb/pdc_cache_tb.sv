@@ -33,6 +33,13 @@ module pdc_cache_tb;
   localparam int MAP_INIT_CYCLES = 4096;      // 2048 map words, a read and a write each
   localparam int ANSWER_LIMIT = 20000;        // cycles a request may wait for its response
   localparam int RING_LIMIT = 400;            // ring cycles a transfer may take
+  localparam int COMMAND_WAIT = 8;            // cycles a free-way command yields lane B to the transmit port
+
+  // Close accepted to create accepted, for three reclaims in a row. The notice
+  // leaves at 16, and each reclaim then takes a clear behind at most nine map
+  // operations of two cycles, the command wait and 14 cycles to the slice's
+  // write-back, which comes to 16 + 3 * (20 + 8 + 14) = 142.
+  localparam int RECLAIM_BOUND = 150;
 
   // CLOCKS AND PORTS
   real clk_period_ns = 1.176;
@@ -145,6 +152,11 @@ module pdc_cache_tb;
   longint       accepted_port[2];
   longint       both_lanes_busy = 0;
   longint       chase_delay_max = 0;
+  int unsigned  follow_tags[$];            // local requests sent right behind their CREATED
+  int unsigned  close_after_tag = 0;       // a create whose context is closed at once
+  logic [15:0]  closed_at_once = '0;
+  bit           watch_stalls = 1'b0;
+  longint       tx_stall_cycles[$];        // cycles with a transmit request refused
 
   bit           judging = 1'b0;
   longint       core_quiet_until = 0;
@@ -350,6 +362,18 @@ module pdc_cache_tb;
       owned[record.port].push_back('{key: {record.request.fabric_address, record.request.pdc_id},
                                      id: response.local_pdc_id, psn: response.base_psn});
 
+    if (response.result == RESULT_CREATED && response.tag == close_after_tag) begin
+      chase.request = local_request(response.local_pdc_id, 32'd0, 1'b1);
+      chase.request.tag = next_tag;
+      next_tag++;
+      chase.earliest = taken;
+      chase.chase = 1'b0;
+      chase.learn = 1'b0;
+      chase.follows = 1'b0;
+      queue[record.port].push_front(chase);
+      closed_at_once = response.local_pdc_id;
+    end
+
     if (response.result == RESULT_CREATED && record.chase) begin
       chase.request = local_request(response.local_pdc_id, response.base_psn, 1'b0);
       chase.request.tag = next_tag;
@@ -423,6 +447,9 @@ module pdc_cache_tb;
         end
       end
 
+      if (watch_stalls && port == 1 && presenting[port] && ready !== 1'b1)
+        tx_stall_cycles.push_back(cycle + 1);
+
       // Acceptance at the next rising edge
       if (presenting[port] && ready === 1'b1) begin
         accepting[port] = 1'b1;
@@ -438,6 +465,7 @@ module pdc_cache_tb;
           accepted_total++;
           accepted_port[port]++;
           if (current[port].follows) begin
+            follow_tags.push_back(current[port].request.tag);
             if (cycle + 1 - current[port].earliest > chase_delay_max)
               chase_delay_max = cycle + 1 - current[port].earliest;
             if (cycle + 1 - current[port].earliest < chase_delay_min)
@@ -756,6 +784,80 @@ module pdc_cache_tb;
     background_done = 1'b1;
   endtask
 
+  // A write and a read with ring_in_valid held high from the first header to
+  // the last data word, so the read header waits at ring_in for ready.
+  task automatic ring_write_read_back_to_back(int node, int address, logic [15:0] data);
+    ring_header_t header;
+    logic [15:0] first[$];
+    int waited;
+
+    waited = 0;
+    @(negedge ring_clk);
+    while (ring_in_ready !== 1'b1) begin
+      waited++;
+      if (waited > RING_LIMIT) begin
+        fail("ring_in_ready stayed low");
+        return;
+      end
+      @(negedge ring_clk);
+    end
+    header = '0;
+    header.write = 1'b1;
+    header.node = node[2:0];
+    header.address = address[7:0];
+    ring_words.delete();
+    ring_in_valid = 1'b1;
+    ring_in_data = header;
+    ring_in_flight = 1'b1;
+    ring_busy_from = ring_cycle + 1;
+    @(negedge ring_clk);
+    ring_in_data = data;
+
+    // Read header presented at once and held
+    @(negedge ring_clk);
+    header.write = 1'b0;
+    ring_in_data = header;
+    waited = 0;
+    while (ring_in_ready !== 1'b1) begin
+      waited++;
+      if (waited > RING_LIMIT) begin
+        fail("back-to-back ring read was never accepted");
+        ring_in_valid = 1'b0;
+        return;
+      end
+      @(negedge ring_clk);
+    end
+    #1;
+    first = ring_words;
+    ring_words.delete();
+    ring_in_flight = 1'b1;
+    ring_busy_from = ring_cycle + 1;
+    @(negedge ring_clk);
+    ring_in_data = 16'h0bad;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+
+    waited = 0;
+    while (ring_words.size() < 2) begin
+      waited++;
+      if (waited > RING_LIMIT) begin
+        fail("back-to-back ring read did not return");
+        ring_in_flight = 1'b0;
+        return;
+      end
+      @(negedge ring_clk);
+    end
+    header = ring_header_t'(first.size() > 0 ? first[0] : 16'd0);
+    if (first.size() != 2 || header.status != RING_STATUS_OK || first[1] != data)
+      fail($sformatf("back-to-back ring write to node %0d returned %0d words, header %04h", node, first.size(),
+                     first.size() > 0 ? first[0] : 16'd0));
+    header = ring_header_t'(ring_words[0]);
+    if (header.status != RING_STATUS_OK || ring_words[1] != data)
+      fail($sformatf("back-to-back ring read of node %0d returned header %04h data %04h, expected %04h", node,
+                     ring_words[0], ring_words[1], data));
+  endtask
+
   task automatic ring_read(int node, int address, output logic [15:0] value);
     int status;
     ring_access(1'b0, node, address, 16'd0, status, value);
@@ -933,6 +1035,25 @@ module pdc_cache_tb;
     $display("FIGURE latency_spread_cycles %0d", overall_largest - overall_smallest);
     if (overall_largest - overall_smallest != 0)
       fail($sformatf("latency spread %0d cycles over the slices", overall_largest - overall_smallest));
+
+    // Both ports in one cycle to two different slices, which share no lane slot
+    for (int first = 0; first < SLICES; first++)
+      for (int second = 0; second < SLICES; second++) begin
+        int unsigned pair[2];
+        longint at;
+        if (first == second)
+          continue;
+        at = cycle + 4;
+        pair[0] = send(1'b0, key_request(fresh_key(first * SETS + $urandom_range(SETS - 1)), 32'd1, 1'b0, 1'b0), at);
+        pair[1] = send(1'b1, key_request(fresh_key(second * SETS + $urandom_range(SETS - 1)), 32'd1, 1'b0, 1'b0),
+                       at);
+        wait_quiet();
+        foreach (pair[side])
+          if (!answers.exists(pair[side]) || answer_cycle[pair[side]] - accept_of(pair[side]) != FIXED_LATENCY)
+            fail($sformatf("requests to slices %0d and %0d in one cycle: slice %0d answered after %0d cycles", first,
+                           second, side == 0 ? first : second,
+                           answers.exists(pair[side]) ? answer_cycle[pair[side]] - accept_of(pair[side]) : -1));
+      end
   endtask
 
   function automatic longint accept_of(int unsigned tag);
@@ -945,11 +1066,12 @@ module pdc_cache_tb;
   endtask
 
   // Window edges, across the PSN wrap, ending in a full advance of 64
-  task automatic window_edges();
+  task automatic window_edges(int slice);
     logic [39:0] key;
     logic [31:0] base;
     response_t response;
-    key = fresh_key(-1);
+    int unsigned tags[$];
+    key = fresh_key(slice * SETS + $urandom_range(SETS - 1));
     expect_result(1'b0, key_request(key, 32'hffff_ffe0, 1'b1, 1'b0), RESULT_CREATED, response);
     base = response.base_psn;
     wait_cycles(20);
@@ -962,6 +1084,17 @@ module pdc_cache_tb;
       void'(send(offset[0], offset[1] ? key_request(key, base + 32'(offset), 1'b0, 1'b0)
                                       : local_request(response.local_pdc_id, base + 32'(offset), 1'b0)));
     wait_quiet();
+
+    // Every bit of the window is set once, so each offset repeats as a duplicate
+    tags.delete();
+    for (int offset = 1; offset <= 63; offset++)
+      tags.push_back(send(offset[1], offset[0] ? key_request(key, base + 32'(offset), 1'b0, 1'b0)
+                                               : local_request(response.local_pdc_id, base + 32'(offset), 1'b0)));
+    wait_quiet();
+    foreach (tags[index])
+      if (!answers.exists(tags[index]) || answers[tags[index]].result != RESULT_DUPLICATE)
+        fail($sformatf("slice %0d: repeated PSN at offset %0d was not answered DUPLICATE", slice, index + 1));
+
     void'(send(1'b0, key_request(key, base, 1'b0, 1'b0)));
     void'(send(1'b0, key_request(key, base + 32'd64, 1'b0, 1'b0)));
     void'(send(1'b0, key_request(key, base + 32'd63, 1'b0, 1'b0)));
@@ -974,6 +1107,8 @@ module pdc_cache_tb;
     logic [31:0] base;
     longint at;
     int location;
+    int unsigned tags[$];
+    int creates;
 
     for (int gap = 1; gap <= 6; gap++) begin
       // One context, alternating key and local addressing
@@ -995,10 +1130,21 @@ module pdc_cache_tb;
       // The same new peer twice: one create, then a hit
       keys[0] = fresh_key(-1);
       at = cycle + 4;
-      schedule(1'b0, key_request(keys[0], 32'h7fff_ffff, 1'b1, 1'b0), at);
-      schedule(1'b0, key_request(keys[0], gap[0] ? 32'h7fff_ffff : 32'h8000_0000, 1'b1, 1'b0), at + gap);
-      schedule(1'b0, key_request(keys[0], 32'h8000_0001, 1'b1, 1'b0), at + 2 * gap);
+      tags.delete();
+      tags.push_back(send(1'b0, key_request(keys[0], 32'h7fff_ffff, 1'b1, 1'b0), at));
+      tags.push_back(send(1'b0, key_request(keys[0], gap[0] ? 32'h7fff_ffff : 32'h8000_0000, 1'b1, 1'b0),
+                          at + gap));
+      tags.push_back(send(1'b0, key_request(keys[0], 32'h8000_0001, 1'b1, 1'b0), at + 2 * gap));
       wait_quiet();
+      creates = 0;
+      foreach (tags[index])
+        if (answers.exists(tags[index]) && answers[tags[index]].result == RESULT_CREATED)
+          creates++;
+      if (creates != 1 || !answers.exists(tags[0]) || answers[tags[0]].result != RESULT_CREATED)
+        fail($sformatf("gap %0d: three first packets of one peer gave %0d creates", gap, creates));
+      else if (answers.exists(tags[2]) && answers[tags[2]].base_psn != (gap[0] ? 32'h8000_0000 : 32'h8000_0002))
+        fail($sformatf("gap %0d: first packets of one peer lost an update, base %08h", gap,
+                       answers[tags[2]].base_psn));
 
       // One set, different peers
       location = $urandom_range(LOCATIONS - 1);
@@ -1019,7 +1165,104 @@ module pdc_cache_tb;
       wait_quiet();
       settle_reclaims();
     end
-    window_edges();
+    for (int slice = 0; slice < SLICES; slice++)
+      window_edges(slice);
+  endtask
+
+  // RECLAIM UNDER TRANSMIT LOAD
+  // The transmit port sends key updates to slices 0 and 1 in every cycle, so
+  // nothing but a free-way command can refuse it. Three closes on the receive
+  // port empty ways of full sets in slices 2 and 3.
+  task automatic reclaim_under_load();
+    owned_t busy[$];
+    owned_t full_sets[2][$];
+    owned_t one[$];
+    logic [31:0] psn[16];
+    logic [15:0] bound_before;
+    logic [15:0] bound_after;
+    int unsigned creates[2];
+    longint at;
+    longint close_at;
+    longint last_stall;
+    int stalls;
+    int location;
+
+    for (int slice = 0; slice < 2; slice++)
+      for (int index = 0; index < 8; index++) begin
+        one.delete();
+        create_one(slice * SETS + $urandom_range(SETS - 1), one);
+        busy.push_back(one[0]);
+      end
+    for (int half = 0; half < 2; half++) begin
+      do
+        location = (2 + half) * SETS + $urandom_range(SETS - 1);
+      while (model.occupancy(location) != 0);
+      for (int way = 0; way < WAYS; way++) begin
+        create_one(location, one);
+        full_sets[half].push_back(one[one.size() - 1]);
+      end
+      one.delete();
+    end
+    wait_quiet();
+    foreach (busy[index])
+      psn[index] = busy[index].psn;
+    ring_read(NODE_TOP, REG_BOUND_IDS, bound_before);
+
+    // Saturated transmit port, slices 0 and 1 in turn
+    at = cycle + 4;
+    tx_stall_cycles.delete();
+    watch_stalls = 1'b1;
+    for (int step = 0; step < 260; step++) begin
+      int pick;
+      pick = (step % 2) * 8 + (step / 2) % 8;
+      schedule(1'b1, key_request(busy[pick].key, psn[pick], 1'b0, 1'b0), at + step);
+      psn[pick]++;
+    end
+
+    // Three closes, then a create in each emptied set
+    close_at = at + 20;
+    schedule(1'b0, key_request(full_sets[0][1].key, 32'd0, 1'b0, 1'b1), close_at);
+    schedule(1'b0, key_request(full_sets[1][2].key, 32'd0, 1'b0, 1'b1), close_at + 1);
+    schedule(1'b0, key_request(full_sets[0][3].key, 32'd0, 1'b0, 1'b1), close_at + 2);
+    for (int half = 0; half < 2; half++)
+      creates[half] = send(1'b0, key_request(fresh_key(model.location_of(full_sets[half][0].key)), 32'd500,
+                                             1'b1, 1'b0), close_at + RECLAIM_BOUND + half);
+    wait_quiet();
+    watch_stalls = 1'b0;
+
+    for (int half = 0; half < 2; half++)
+      if (!answers.exists(creates[half]) || answers[creates[half]].result != RESULT_CREATED)
+        fail($sformatf("create %0d cycles after a close in a full set of slice %0d answered %s", RECLAIM_BOUND,
+                       2 + half, answers.exists(creates[half]) ? answers[creates[half]].result.name() : "nothing"));
+    ring_read(NODE_TOP, REG_BOUND_IDS, bound_after);
+    if (bound_after != bound_before - 16'd1)
+      fail($sformatf("BOUND_IDS reads %0d after three reclaims and two creates, %0d before", bound_after,
+                     bound_before));
+
+    // Each command waits out its own limit before it refuses the port
+    stalls = 0;
+    last_stall = -1000;
+    foreach (tx_stall_cycles[index]) begin
+      if (index == 0 || tx_stall_cycles[index] != tx_stall_cycles[index - 1] + 1) begin
+        stalls++;
+        if (tx_stall_cycles[index] - last_stall < COMMAND_WAIT)
+          fail($sformatf("transmit port refused at cycles %0d and %0d, within one command wait", last_stall,
+                         tx_stall_cycles[index]));
+      end
+      last_stall = tx_stall_cycles[index];
+    end
+    $display("close_race: %0d transmit stalls under load, at cycles %0d to %0d after the first close", stalls,
+             stalls > 0 ? tx_stall_cycles[0] - close_at : 0,
+             stalls > 0 ? tx_stall_cycles[tx_stall_cycles.size() - 1] - close_at : 0);
+    settle_reclaims();
+  endtask
+
+  task automatic create_one(int location, ref owned_t created[$]);
+    logic [39:0] key;
+    response_t response;
+    key = fresh_key(location);
+    expect_result(location[0], key_request(key, $urandom(), 1'b1, 1'b0), RESULT_CREATED, response);
+    created.push_back('{key: key, id: response.local_pdc_id, psn: response.base_psn});
   endtask
 
   // CLOSE RACES
@@ -1027,11 +1270,19 @@ module pdc_cache_tb;
     owned_t contexts[$];
     owned_t fresh[$];
     logic [15:0] closed_ids[$];
+    int unsigned pair_tags[$];
     longint at;
+    int closings;
+    int earlier_notices;
     int notices;
     int reused;
     int count;
 
+    reclaim_under_load();
+    earlier_notices = 0;
+    foreach (answers[tag])
+      if (answers[tag].result == RESULT_CLOSE_NOTICE)
+        earlier_notices++;
     ring_write(NODE_TOP, REG_RECLAIMED, 16'd0);
     create_contexts(64, 1'b0, contexts);
     wait_cycles(20);
@@ -1052,6 +1303,29 @@ module pdc_cache_tb;
       schedule(1'b1, key_request(contexts[8 + pair].key, 32'd0, 1'b0, 1'b1), at + 4 * pair + 2 + (pair % 3));
     end
     wait_quiet();
+
+    // Key close on receive and local close on transmit, back to back
+    at = cycle + 4;
+    pair_tags.delete();
+    for (int pair = 0; pair < 8; pair++) begin
+      pair_tags.push_back(send(1'b0, key_request(contexts[32 + pair].key, 32'd0, 1'b0, 1'b1), at + 4 * pair));
+      pair_tags.push_back(send(1'b1, local_request(contexts[32 + pair].id, 32'd0, 1'b1), at + 4 * pair + pair % 3));
+    end
+    wait_quiet();
+    for (int pair = 0; pair < 8; pair++) begin
+      notices = 0;
+      closings = 0;
+      for (int side = 0; side < 2; side++)
+        if (answers.exists(pair_tags[2 * pair + side]))
+          case (answers[pair_tags[2 * pair + side]].result)
+            RESULT_CLOSE_NOTICE: notices++;
+            RESULT_CLOSING:      closings++;
+            default: ;
+          endcase
+      if (notices != 1 || closings != 1)
+        fail($sformatf("two closes of ID %04h gave %0d CLOSE_NOTICE and %0d CLOSING", contexts[32 + pair].id,
+                       notices, closings));
+    end
 
     // Retransmitted closes while the reclaims run, and again after them
     for (int pass = 0; pass < 2; pass++) begin
@@ -1080,7 +1354,7 @@ module pdc_cache_tb;
     end
     wait_quiet();
     settle_reclaims();
-    for (int index = 16; index < 32; index++)
+    for (int index = 16; index < 40; index++)
       closed_ids.push_back(contexts[index].id);
 
     // Close everything left, then every old ID must read stale. A racing
@@ -1097,7 +1371,7 @@ module pdc_cache_tb;
     settle_reclaims();
     ring_expect(NODE_TOP, REG_BOUND_IDS, 16'd0, "BOUND_IDS with every context closed");
     ring_expect(NODE_TOP, REG_FREE_QUEUE, 16'(FREE_QUEUE_DEPTH), "FREE_QUEUE with every context closed");
-    notices = 0;
+    notices = -earlier_notices;
     foreach (answers[tag])
       if (answers[tag].result == RESULT_CLOSE_NOTICE)
         notices++;
@@ -1147,6 +1421,10 @@ module pdc_cache_tb;
 
   task automatic run_full();
     owned_t created[$];
+    owned_t victim;
+    logic [39:0] key;
+    response_t response;
+    int unsigned tag;
     int pick;
 
     fill_every_set(created);
@@ -1163,6 +1441,28 @@ module pdc_cache_tb;
         void'(send(index[0], key_request(fresh_key(-1), $urandom(), 1'b1, 1'b0)));
     end
     wait_quiet();
+
+    // Every ID bound: a new peer is refused at once, then one close frees one index
+    if (WAYS * LOCATIONS == IDS) begin
+      tag = send(1'b0, key_request(fresh_key(-1), 32'd3, 1'b1, 1'b0));
+      wait_answer(tag, response);
+      if (response.result != RESULT_NACK_RESOURCE || answer_cycle[tag] - accept_of(tag) != FIXED_LATENCY)
+        fail($sformatf("first packet with every ID bound: %s after %0d cycles", response.result.name(),
+                       answer_cycle[tag] - accept_of(tag)));
+      pick = $urandom_range(created.size() - 1);
+      victim = created[pick];
+      expect_result(1'b1, local_request(victim.id, 32'd0, 1'b1), RESULT_CLOSE_NOTICE, response);
+      settle_reclaims();
+      ring_expect(NODE_TOP, REG_BOUND_IDS, 16'(IDS - 1), "BOUND_IDS after one close in a full cache");
+      expect_result(1'b0, local_request(victim.id, 32'd1, 1'b0), RESULT_STALE, response);
+      key = fresh_key(model.location_of(victim.key));
+      expect_result(1'b1, key_request(key, 32'd40, 1'b1, 1'b0), RESULT_CREATED, response);
+      if (response.local_pdc_id != {victim.id[15:12] + 4'd1, victim.id[11:0]})
+        fail($sformatf("the only free index after closing ID %04h was issued as %04h", victim.id,
+                       response.local_pdc_id));
+      created[pick] = '{key: key, id: response.local_pdc_id, psn: response.base_psn};
+      expect_result(1'b0, local_request(victim.id, 32'd2, 1'b0), RESULT_STALE, response);
+    end
 
     // Close everything, then refill the whole cache
     foreach (created[index])
@@ -1223,6 +1523,10 @@ module pdc_cache_tb;
 
   // MAP RACE
   task automatic run_map_race();
+    response_t response;
+    logic [15:0] old_id;
+    int unsigned tag;
+    bit reissued;
     longint at;
     int rotate;
     int stale_before;
@@ -1246,6 +1550,39 @@ module pdc_cache_tb;
         stale_before++;
     if (stale_before != 0)
       fail($sformatf("%0d local requests right behind their create read STALE", stale_before));
+
+    // Eight first packets queued from both ports, one closed as soon as it is created
+    at = cycle + 6;
+    for (int step = 0; step < 4; step++)
+      for (int port = 0; port < 2; port++) begin
+        tag = send(port[0], key_request(fresh_key(-1), $urandom(), 1'b1, 1'b0), at + step, step != 0 || port != 0);
+        if (step == 0 && port == 0)
+          close_after_tag = tag;
+      end
+    wait_quiet();
+    settle_reclaims();
+    old_id = closed_at_once;
+    expect_result(1'b1, local_request(old_id, 32'd1, 1'b0), RESULT_STALE, response);
+
+    // Creates until the index comes back, which must carry a newer generation
+    reissued = 1'b0;
+    for (int index = 0; index < 96 && !reissued; index++) begin
+      tag = send(index[0], key_request(fresh_key(-1), $urandom(), 1'b1, 1'b0), 0, 1'b1);
+      wait_answer(tag, response);
+      if (response.result == RESULT_CREATED && response.local_pdc_id[11:0] == old_id[11:0]) begin
+        reissued = 1'b1;
+        if (response.local_pdc_id[15:12] != old_id[15:12] + 4'd1)
+          fail($sformatf("index of closed ID %04h reissued as %04h", old_id, response.local_pdc_id));
+      end
+    end
+    wait_quiet();
+    expect_result(1'b0, local_request(old_id, 32'd2, 1'b1), RESULT_STALE, response);
+    foreach (follow_tags[index])
+      if (!answers.exists(follow_tags[index]) || answers[follow_tags[index]].result != RESULT_ACCEPTED)
+        fail($sformatf("local update with a new ID right behind its CREATED (tag %0d) was not ACCEPTED",
+                       follow_tags[index]));
+    $display("map_race: closed ID %04h %s", old_id, reissued ? "reissued with the next generation"
+                                                               : "not reissued within 96 creates");
     $display("map_race: local requests accepted %0d to %0d cycles after their CREATED was taken",
              chase_delay_min, chase_delay_max);
   endtask
@@ -1416,6 +1753,11 @@ module pdc_cache_tb;
       fail($sformatf("slice 1 QUEUE_PEAK reads %0d after a burst of %0d requests", value, QUEUE_DEPTH));
     ring_expect(2, REG_LOOKUPS, 16'(QUEUE_DEPTH), "slice 1 LOOKUPS after the burst");
     $display("ring: a transfer to the last slice takes %0d ring cycles", ring_transfer_cycles);
+
+    // Packets with no idle cycle between them
+    for (int node = 0; node <= SLICES; node++)
+      ring_write_read_back_to_back(node, node == NODE_TOP ? REG_SCRATCH : REG_HOLD_CYCLES,
+                                   16'h6000 + 16'(node * 16'h0101));
   endtask
 
   // CORE RESET
@@ -1504,12 +1846,15 @@ module pdc_cache_tb;
     begin_core_reset();
     start_cycle = cycle;
     #200;
-    for (int node = 0; node <= SLICES; node++)
-      ring_expect_status(node[0], node, node == NODE_TOP ? REG_SCRATCH : REG_QUEUE_PEAK,
+    for (int node = 0; node <= SLICES; node++) begin
+      ring_expect_status(1'b0, node, node == NODE_TOP ? REG_SCRATCH : REG_QUEUE_PEAK,
                          int'(RING_STATUS_RESET), "core in reset");
-    if (cycle - start_cycle > 1200)
+      ring_expect_status(1'b1, node, node == NODE_TOP ? REG_SCRATCH : REG_QUEUE_PEAK,
+                         int'(RING_STATUS_RESET), "core in reset");
+    end
+    if (cycle - start_cycle > 2400)
       fail("ring accesses during the long core reset took too long");
-    wait_cycles(1300 - int'(cycle - start_cycle));
+    wait_cycles(2500 - int'(cycle - start_cycle));
     end_core_reset();
     send_after_reset(ids, tags);
     check_status_during_init();
@@ -1517,6 +1862,22 @@ module pdc_cache_tb;
     wait_quiet();
     check_stale_after_reset(tags);
     settle_reclaims();
+
+    // Minimum reset in mid-traffic, then the first request of each slice
+    generator[0] = 1'b1;
+    generator[1] = 1'b1;
+    wait_cycles(200);
+    pulse_core_reset(CORE_RESET_CYCLES);
+    tags.delete();
+    for (int slice = 0; slice < SLICES; slice++)
+      tags.push_back(send(1'b0, key_request(fresh_key(slice * SETS + $urandom_range(SETS - 1)), 32'd7, 1'b0,
+                                            1'b0)));
+    wait_ready();
+    wait_quiet();
+    foreach (tags[slice])
+      if (!answers.exists(tags[slice]) || answer_cycle[tags[slice]] - accept_of(tags[slice]) != FIXED_LATENCY)
+        fail($sformatf("first request to slice %0d after a core reset: latency %0d cycles", slice,
+                       answers.exists(tags[slice]) ? answer_cycle[tags[slice]] - accept_of(tags[slice]) : -1));
   endtask
 
   // The core registers answer while the map is still being cleared.
