@@ -8,7 +8,9 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants
 .PHONY: ci function four-state early floorplan-check model signoff clean
 
 # CONTINUOUS INTEGRATION
-ci: function four-state ci-flow early floorplan-check
+# CI stops at placement, so the top is built on views of the placed slice.
+ci:
+	$(MAKE) --no-print-directory function four-state ci-flow early floorplan-check SLICE_VIEW_STAGE=placed
 
 function:
 	signoff run signoff/pdc_slice.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/pdc_slice
@@ -29,11 +31,17 @@ floorplan-check: slice-place cache-place
 include mk/pdc_slice.mk
 include mk/pdc_cache.mk
 include model/model.mk
+include mk/checks.mk
 
 # SIGN-OFF
-signoff: slice-final cache-final
-	signoff run signoff/pdc_slice.toml -j $(THREADS)
-	signoff run signoff/pdc_cache.toml -j $(THREADS)
+# Every level is judged even when an earlier one fails, and the target fails
+# if any of them did.
+signoff: slice-final slice-views cache-final
+	status=0; \
+	signoff run signoff/pdc_slice.toml -j $(THREADS) || status=1; \
+	signoff run signoff/pdc_cache.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory checks checks-fail-tests || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -16,10 +16,6 @@ CACHE_RTL := $(wildcard rtl/*.sv)
 CACHE_VIEWS := $(CACHE_ABSTRACT)/pdc_slice.lef $(CACHE_ABSTRACT)/pdc_slice.slow.lib \
                $(CACHE_ABSTRACT)/pdc_slice.typical.lib $(CACHE_ABSTRACT)/pdc_slice.fast.lib
 
-# The slice's latest database, by stage rather than by date.
-SLICE_LATEST = $(firstword $(wildcard build/pdc_slice/final.odb) \
-                 $(lastword $(sort $(wildcard build/pdc_slice/[3-6]_*.odb))))
-
 # A stage's stamp holds the hash of its inputs and changes only when they
 # change, so stages rerun on new content and never on a date.
 define cache_stamp
@@ -28,28 +24,18 @@ define cache_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: cache-synth cache-floorplan cache-place cache-picture abstract FORCE
+.PHONY: cache-synth cache-floorplan cache-place cache-picture cache-cts cache-route cache-final \
+        cache-route-picture abstract FORCE
 
 cache-synth: $(CACHE_SYNTH)/1_2_yosys.v
 cache-floorplan: $(CACHE_BUILD)/2_2_pdn.odb
 cache-place: $(CACHE_BUILD)/3_2_place.odb
 cache-picture: $(CACHE_BUILD)/reports/place.png
-abstract: $(CACHE_ABSTRACT)/pdc_slice.lef
-
-# SLICE ABSTRACT
-# Each Liberty corner is written in an openroad session of its own.
-$(CACHE_ABSTRACT)/abstract.hash: slice-place flow/scripts/top_slice_abstract.tcl \
-    constraints/pdc_slice.func.sdc FORCE
-	$(if $(SLICE_LATEST),,$(error no slice database under build/pdc_slice))
-	$(call cache_stamp,$(SLICE_LATEST) flow/scripts/top_slice_abstract.tcl constraints/pdc_slice.func.sdc)
-
-$(CACHE_VIEWS) &: $(CACHE_ABSTRACT)/abstract.hash
-	@mkdir -p $(CACHE_LOGS)
-	for corner in slow typical fast; do \
-	  $(CACHE_ENV) ABSTRACT_CORNER=$$corner SLICE_DB=$(CURDIR)/$(SLICE_LATEST) \
-	    $(CACHE_OPENROAD) flow/scripts/top_slice_abstract.tcl > $(CACHE_LOGS)/abstract_$$corner.log 2>&1 \
-	    || { tail -20 $(CACHE_LOGS)/abstract_$$corner.log; exit 1; }; \
-	done
+cache-cts: $(CACHE_BUILD)/4_cts.odb
+cache-route: $(CACHE_BUILD)/final.odb
+cache-final: $(CACHE_BUILD)/final.gds
+cache-route-picture: $(CACHE_BUILD)/reports/route.png
+abstract: slice-views
 
 # SYNTHESIS
 $(CACHE_BUILD)/synth.hash: $(CACHE_RTL) flow/pdc_cache/config.mk mk/pdc_cache.mk \
@@ -96,3 +82,55 @@ $(CACHE_BUILD)/3_2_place.odb: $(CACHE_BUILD)/place.hash
 $(CACHE_BUILD)/reports/place.png: $(CACHE_BUILD)/3_2_place.odb flow/scripts/top_picture.py
 	klayout -zz -rd layout=$(CACHE_BUILD)/3_2_place.def -rd abstract=$(CURDIR)/$(CACHE_ABSTRACT)/pdc_slice.lef \
 	  -rd picture=$@ -r flow/scripts/top_picture.py
+
+# CLOCK TREE, TIMING AND HOLD REPAIR
+$(CACHE_BUILD)/cts.hash: $(CACHE_BUILD)/3_2_place.odb $(CACHE_VIEWS) flow/scripts/top_setup.tcl \
+    flow/scripts/top_cts.tcl flow/scripts/top_report.tcl constraints/pdc_cache.func.sdc FORCE
+	$(call cache_stamp,$(filter-out FORCE,$^))
+
+$(CACHE_BUILD)/4_cts.odb: $(CACHE_BUILD)/cts.hash
+	@mkdir -p $(CACHE_LOGS)
+	$(CACHE_ENV) $(CACHE_OPENROAD) flow/scripts/top_cts.tcl > $(CACHE_LOGS)/4_cts.log 2>&1 \
+	  || { tail -20 $(CACHE_LOGS)/4_cts.log; exit 1; }
+	cat $(CACHE_BUILD)/reports/cts_summary.txt
+
+# GLOBAL AND DETAILED ROUTE, FILL
+$(CACHE_BUILD)/route.hash: $(CACHE_BUILD)/4_cts.odb flow/scripts/top_setup.tcl \
+    flow/scripts/top_route.tcl flow/scripts/top_report.tcl constraints/pdc_cache.func.sdc FORCE
+	$(call cache_stamp,$(filter-out FORCE,$^))
+
+$(CACHE_BUILD)/final.odb $(CACHE_BUILD)/final.def &: $(CACHE_BUILD)/route.hash
+	@mkdir -p $(CACHE_LOGS)
+	$(CACHE_ENV) $(CACHE_OPENROAD) flow/scripts/top_route.tcl > $(CACHE_LOGS)/5_route.log 2>&1 \
+	  || { tail -20 $(CACHE_LOGS)/5_route.log; exit 1; }
+	cat $(CACHE_BUILD)/reports/final_summary.txt
+
+# GDS
+# KLayout finds the LEFs of the technology file relative to the DEF, so the
+# file is generated beside final.def. The slices come in as their own GDS.
+# The platform SRAMs have no layout and stay empty cells.
+CACHE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+CACHE_LEFS := $(CACHE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,L R SL,$(CACHE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(CACHE_PLATFORM)/lef/fakeram7_2048x39.lef $(CACHE_PLATFORM)/lef/fakeregfile_64x64.lef \
+              $(CACHE_PLATFORM)/lef/fakeram_256x128.lef $(CURDIR)/$(CACHE_ABSTRACT)/pdc_slice.lef
+CACHE_GDS := $(foreach vt,L R SL,$(CACHE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+             build/pdc_slice/final.gds
+
+$(CACHE_BUILD)/klayout.lyt: mk/pdc_cache.mk
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(CACHE_PLATFORM)/KLayout/asap7.lyt --output $@ \
+	  --lef-files $(CACHE_LEFS) --reference-dir $(CACHE_BUILD)
+
+$(CACHE_BUILD)/final.gds: $(CACHE_BUILD)/final.def $(CACHE_BUILD)/klayout.lyt build/pdc_slice/final.gds
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=pdc_cache \
+	  -rd in_def=$(CACHE_BUILD)/final.def -rd in_files="$(CACHE_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$(CACHE_BUILD)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(CACHE_LOGS)/6_gds.log 2>&1 \
+	  || { tail -20 $(CACHE_LOGS)/6_gds.log; rm -f $@; exit 1; }
+
+# ROUTED PICTURE
+$(CACHE_BUILD)/reports/route.png: $(CACHE_BUILD)/final.def flow/scripts/top_route_picture.py
+	klayout -zz -rd layout=$(CACHE_BUILD)/final.def -rd abstract=$(CURDIR)/$(CACHE_ABSTRACT)/pdc_slice.lef \
+	  -rd picture=$@ -r flow/scripts/top_route_picture.py

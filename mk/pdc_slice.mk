@@ -9,29 +9,43 @@ SLICE_OPENROAD := openroad -no_init -threads $(SLICE_THREADS) -exit
 # the design configuration, so it is passed on the command line as well.
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+SLICE_ABSTRACT := $(SLICE_BUILD)/abstract
+SLICE_HANDOFF := $(SLICE_BUILD)/handoff
+SLICE_VIEWS := $(SLICE_ABSTRACT)/pdc_slice.lef $(SLICE_ABSTRACT)/pdc_slice.slow.lib \
+               $(SLICE_ABSTRACT)/pdc_slice.typical.lib $(SLICE_ABSTRACT)/pdc_slice.fast.lib \
+               $(SLICE_HANDOFF)/pdc_slice.v $(SLICE_HANDOFF)/pdc_slice.sdc
+SLICE_STAGE := flow/scripts/corners.tcl flow/scripts/summary.tcl constraints/pdc_slice.func.sdc
+
 SLICE_RTL := rtl/pdc_pkg.sv rtl/pdc_sync2.sv rtl/pdc_clock_gate.sv \
              rtl/pdc_sram_256x128.sv rtl/pdc_ring_node.sv \
              $(sort $(wildcard rtl/pdc_slice*.sv))
 
 # A stage's stamp holds the hash of its inputs and is rewritten only when
 # the hash changes, so a stage reruns on new content and never on a date.
+# The optional argument adds settings that live in this file.
 define slice_stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: slice-synth slice-floorplan slice-place slice-report slice-picture ci-flow FORCE
+.PHONY: slice-synth slice-floorplan slice-place slice-report slice-picture slice-cts slice-route \
+        slice-final slice-views slice-route-picture ci-flow FORCE
 
 slice-synth: $(SLICE_SYNTH)/1_2_yosys.v
 slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
 slice-place: $(SLICE_BUILD)/3_2_place.odb
 slice-report: $(SLICE_BUILD)/reports/place_summary.txt
 slice-picture: $(SLICE_BUILD)/reports/place.png
+slice-cts: $(SLICE_BUILD)/4_cts.odb
+slice-route: $(SLICE_BUILD)/5_2_route.odb
+slice-final: $(SLICE_BUILD)/final.gds
+slice-views: $(SLICE_VIEWS)
+slice-route-picture: $(SLICE_BUILD)/reports/route.png
 
 # SYNTHESIS
-$(SLICE_BUILD)/synth.hash: $(SLICE_RTL) flow/pdc_slice/config.mk mk/pdc_slice.mk FORCE
-	$(slice_stamp)
+$(SLICE_BUILD)/synth.hash: $(SLICE_RTL) flow/pdc_slice/config.mk FORCE
+	$(call slice_stamp,$(SLICE_DONT_USE))
 
 $(SLICE_SYNTH)/1_2_yosys.v: $(SLICE_BUILD)/synth.hash
 	rm -f $(SLICE_SYNTH)/1_1_yosys_canonicalize.rtlil $@
@@ -80,6 +94,93 @@ $(SLICE_BUILD)/reports/place_summary.txt: $(SLICE_BUILD)/report.hash
 $(SLICE_BUILD)/reports/place.png: $(SLICE_BUILD)/reports/place_summary.txt flow/scripts/layout_picture.py
 	klayout -zz -rd layout=$(SLICE_BUILD)/3_2_place.def -rd picture=$@ \
 	  -r flow/scripts/layout_picture.py
+
+# CLOCK TREE, TIMING AND HOLD REPAIR
+$(SLICE_BUILD)/cts.hash: $(SLICE_BUILD)/3_2_place.odb flow/scripts/cts.tcl $(SLICE_STAGE) FORCE
+	$(slice_stamp)
+
+$(SLICE_BUILD)/4_cts.odb: $(SLICE_BUILD)/cts.hash
+	@mkdir -p $(SLICE_LOGS)
+	$(SLICE_OPENROAD) flow/scripts/cts.tcl > $(SLICE_LOGS)/4_cts.log 2>&1 \
+	  || (tail -20 $(SLICE_LOGS)/4_cts.log; exit 1)
+
+# GLOBAL ROUTE, FILL AND DETAILED ROUTE
+$(SLICE_BUILD)/route.hash: $(SLICE_BUILD)/4_cts.odb flow/scripts/route.tcl $(SLICE_STAGE) FORCE
+	$(slice_stamp)
+
+$(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/route.hash
+	@mkdir -p $(SLICE_LOGS)
+	$(SLICE_OPENROAD) flow/scripts/route.tcl > $(SLICE_LOGS)/5_route.log 2>&1 \
+	  || (tail -20 $(SLICE_LOGS)/5_route.log; exit 1)
+
+# FINAL DATABASE AND REPORTS
+$(SLICE_BUILD)/finish.hash: $(SLICE_BUILD)/5_2_route.odb flow/scripts/finish.tcl $(SLICE_STAGE) FORCE
+	$(slice_stamp)
+
+$(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.def &: $(SLICE_BUILD)/finish.hash
+	@mkdir -p $(SLICE_LOGS)
+	$(SLICE_OPENROAD) flow/scripts/finish.tcl > $(SLICE_LOGS)/6_finish.log 2>&1 \
+	  || (tail -20 $(SLICE_LOGS)/6_finish.log; exit 1)
+	cat $(SLICE_BUILD)/reports/final_summary.txt
+
+# GDS
+# KLayout finds the LEFs named in the technology file relative to the DEF,
+# so the file is generated beside final.def. Streamed from elsewhere, the
+# GDS loses its vias with only a warning. The fakeram has no layout and
+# stays an empty cell.
+SLICE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+SLICE_LEFS := $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,L R SL,$(SLICE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(SLICE_PLATFORM)/lef/fakeram_256x128.lef
+SLICE_CELL_GDS := $(foreach vt,L R SL,$(SLICE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE_BUILD)/klayout.lyt: mk/pdc_slice.mk
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(SLICE_PLATFORM)/KLayout/asap7.lyt --output $@ \
+	  --lef-files $(SLICE_LEFS) --reference-dir $(SLICE_BUILD)
+
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def $(SLICE_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram_256x128' klayout -zz -rd design_name=pdc_slice \
+	  -rd in_def=$(SLICE_BUILD)/final.def -rd in_files="$(SLICE_CELL_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$(SLICE_BUILD)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(SLICE_LOGS)/6_gds.log 2>&1 \
+	  || (tail -20 $(SLICE_LOGS)/6_gds.log; rm -f $@; exit 1)
+
+# HAND-OFF VIEWS
+# CI stops at placement, so it sets SLICE_VIEW_STAGE = placed and the top is
+# then built on views of the placed slice, with estimated parasitics.
+SLICE_VIEW_STAGE ?= final
+
+ifeq ($(SLICE_VIEW_STAGE),placed)
+$(SLICE_BUILD)/views.hash: $(SLICE_BUILD)/3_2_place.odb flow/scripts/slice_placed_views.tcl \
+    constraints/pdc_slice.func.sdc FORCE
+	$(slice_stamp)
+
+$(SLICE_VIEWS) &: $(SLICE_BUILD)/views.hash
+	@mkdir -p $(SLICE_LOGS)
+	for corner in slow typical fast; do \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_ROOT=$(CURDIR) SLICE_ABSTRACT=$(CURDIR)/$(SLICE_ABSTRACT) \
+	  ABSTRACT_CORNER=$$corner SLICE_DB=$(CURDIR)/$(SLICE_BUILD)/3_2_place.odb \
+	    $(SLICE_OPENROAD) flow/scripts/slice_placed_views.tcl > $(SLICE_LOGS)/7_views_$$corner.log 2>&1 \
+	    || { tail -20 $(SLICE_LOGS)/7_views_$$corner.log; exit 1; }; \
+	done
+else
+$(SLICE_BUILD)/views.hash: $(SLICE_BUILD)/final.odb flow/scripts/views.tcl $(SLICE_STAGE) FORCE
+	$(slice_stamp)
+
+$(SLICE_VIEWS) &: $(SLICE_BUILD)/views.hash
+	@mkdir -p $(SLICE_LOGS)
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner $(SLICE_OPENROAD) flow/scripts/views.tcl > $(SLICE_LOGS)/7_views_$$corner.log 2>&1 \
+	    || { tail -20 $(SLICE_LOGS)/7_views_$$corner.log; exit 1; }; \
+	done
+endif
+
+# ROUTED PICTURE
+$(SLICE_BUILD)/reports/route.png: $(SLICE_BUILD)/final.def flow/scripts/route_picture.py
+	klayout -zz -rd layout=$(SLICE_BUILD)/final.def -rd picture=$@ \
+	  -r flow/scripts/route_picture.py
 
 # CI FLOW CHECK
 ci-flow:

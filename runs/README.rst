@@ -4,8 +4,9 @@ Runs
 Each run that decided something has a record of its own. Timing is at SS
 with ideal clocks and placement parasitics until a clock tree exists, and
 rests on the typical-only SRAM views, so every figure below is an estimate.
-Overflow is that of the global router. No run has reached detailed routing,
-so there is no DRC count yet.
+Overflow is that of the global router, and the DRC count is that of the
+detailed router's own check. From the clock tree on, timing is taken with SS
+and FF loaded together, and the routed row uses extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -46,6 +47,24 @@ so there is no DRC count yet.
      - 0
      - not run
      - 3,266
+   * - slice_cts
+     - slice, 93.96 x 214.65
+     - clock tree, repair
+     - +3.8
+     - 0
+     - +8.1 (FF)
+     - not routed
+     - not run
+     - see record
+   * - slice_route
+     - slice, 93.96 x 214.65
+     - detailed route, GDS
+     - -6.1
+     - -33.1
+     - +6.4 (FF)
+     - 0
+     - 0
+     - see record
    * - top_channels, soft blockages
      - top, 523.6 x 219.0
      - placement

@@ -31,3 +31,36 @@ name = "pdc_slice"
 lef = "build/pdc_slice/abstract/pdc_slice.lef"
 gds = "build/pdc_slice/final.gds"
 lib = { slow = "build/pdc_slice/abstract/pdc_slice.slow.lib", typical = "build/pdc_slice/abstract/pdc_slice.typical.lib", fast = "build/pdc_slice/abstract/pdc_slice.fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the functional flops and the chains are stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets of the two domains, each released through its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers pass the reset port straight through for scan control"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_node.request", "u_ring.u_node.acknowledge"]
+reason = "four-phase handshake of the top's ring node"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_node.reg_address", "u_ring.u_node.reg_write", "u_ring.u_node.reg_write_data"]
+reason = "held in ring-domain flops while the request is high, used only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_node.hold_data", "u_ring.u_node.hold_error"]
+reason = "held in clk-domain flops while the acknowledge is high, taken only after the synchronized acknowledge"

@@ -46,3 +46,29 @@ input_ns = [0.0, 0.588]
 output_ns = [0.0, 0.588]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["w_scan_in*", "e_scan_out*"]
+stage = "layout"
+reason = "scan flops replace the functional flops and the chains are stitched after placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge", "core_rst_n"]
+reason = "four-phase handshake of the ring node, and the core reset seen from the ring side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.reg_address", "u_ring_node.reg_write", "u_ring_node.reg_write_data"]
+reason = "held in ring-domain flops while the request is high, used only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.hold_data", "u_ring_node.hold_error"]
+reason = "held in clk-domain flops while the acknowledge is high, taken only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["w_pos"]
+reason = "the slice position is tied at the top"

@@ -1,0 +1,58 @@
+set corners {slow fast}
+source flow/scripts/corners.tcl
+source flow/scripts/summary.tcl
+
+read_db build/pdc_slice/4_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/pdc_slice.func.sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+
+set reports build/pdc_slice/reports
+file mkdir $reports
+
+# GLOBAL ROUTE
+# The slice owns M1 to M5, and pins are reached from M1. A quarter of every
+# layer is held back for the detailed router.
+set_routing_layers -signal M2-M5 -clock M4-M5
+set_global_routing_layer_adjustment M2-M5 0.25
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $reports/route_congestion.rpt
+estimate_parasitics -global_routing
+write_summary $reports/global_route_before_repair.txt
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
+estimate_parasitics -global_routing
+write_summary $reports/global_route.txt
+write_db build/pdc_slice/5_1_global_route.odb
+
+# FILL
+# Fill and decap cells go in before detailed routing, because decaps added
+# afterwards can break spacing to the wires.
+set fill_masters {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_masters
+global_connect
+check_placement
+
+# DETAILED ROUTE
+detailed_route \
+  -output_drc $reports/route_drc.rpt -save_guide_updates -verbose 1
+
+# ANTENNAS
+# The ASAP7 technology file states no antenna rules, so this is expected to
+# find nothing.
+check_antennas -report_file $reports/route_antenna.rpt
+
+write_db build/pdc_slice/5_2_route.odb

@@ -1,0 +1,32 @@
+#!/bin/bash
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+work=$(mktemp -d /tmp/flat_timing_fails.XXXXXX)
+trap 'rm -rf "$work"' EXIT
+
+# BROKEN PARASITICS
+# The slice's wires are given in picofarads instead of femtofarads, as if
+# extraction had gone wrong, so its lane outputs must break their budget.
+FLAT_WORK=$work/good scripts/flat_netlists.sh > "$work/netlists.log" 2>&1 \
+  || { cat "$work/netlists.log"; exit 1; }
+mkdir -p "$work/slice_signoff/layout" "$work/slice_signoff/parasitics"
+cp "$work/good/pdc_slice.v" "$work/slice_signoff/layout/final.v"
+for corner in SS FF; do
+  sed 's/^\*C_UNIT 1 FF/*C_UNIT 1 PF/' "$work/good/pdc_slice.$corner.spef" > "$work/slice_signoff/parasitics/$corner.spef"
+done
+grep -q '^\*C_UNIT 1 PF' "$work/slice_signoff/parasitics/SS.spef"
+
+# CHECK
+if SLICE_SIGNOFF=$work/slice_signoff FLAT_WORK=$work/run FLAT_MODES=func \
+    scripts/flat_timing.sh > "$work/check.log" 2>&1; then
+  tail -20 "$work/check.log"
+  echo "the flat timing check passed broken parasitics"
+  exit 1
+fi
+grep -E "^(flat|FAIL)|e_req_a.*OVER" "$work/check.log"
+if ! grep -qE "^budget u_slice1 e_req_a\[\*\] output: .* OVER" "$work/check.log"; then
+  echo "the flat timing check failed, but not on the lane budget"
+  exit 1
+fi
+echo "the flat timing check failed on the broken parasitics, as it should"
