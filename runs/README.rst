@@ -64,7 +64,7 @@ and FF loaded together, and the routed row uses extracted parasitics.
      - +6.4 (FF)
      - 0
      - 0
-     - see record
+     - 3,655
    * - top_channels, soft blockages
      - top, 523.6 x 219.0
      - placement

@@ -112,3 +112,34 @@ Open items
   Both are stated to be equal in function, and sign-off compares the final
   netlist with the current RTL.
 - Hold at FF keeps 6.4 ps, below the 10 ps margin asked of repair.
+
+Sign-off
+--------
+
+The first full ``signoff run`` on ``final.odb`` and ``final.gds`` passed
+placement, grid, macros, routing, lvs, drc, parasitics, corners, clocks,
+sdc, constrained, exceptions, power, ir, bench and coverage. The drc deck
+ran on 44 of the 220 windows. These checks failed, and each has a row in
+the pending list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - slack
+     - setup/func/SS -5.8 ps, 14 endpoints
+     - ``e_rsp_a[127]`` into ``u_inject.hold[0]``
+   * - electrical
+     - 4,039 slew misses at SS, worst 101.8 ns
+     - unbuffered ``scan_en``
+   * - equiv, rtl
+     - 3,930 and 3,788 register next states, 8 scan outputs
+     - scan is not listed as inserted in the configuration
+   * - crossings
+     - 5,803 crossings without an entry
+     - the configuration lists no crossing yet
+   * - gatesim
+     - ``reset_core``, seed 2, latency 17 cycles
+     - not yet traced
