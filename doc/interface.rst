@@ -157,7 +157,9 @@ Both request ports use the same handshake:
   hold or change its word while ready is low.
 - Ready is low during reset and initialization, and whenever the port's
   skid register is full because its oldest request waits for a slice
-  credit, a reverse-map cycle or a local ID.
+  credit, a reverse-map cycle, a local ID or room in the reclaim queue.
+  ``req_tx_ready`` can also fall for a cycle when a free-way command of the
+  reclaim engine takes lane B.
 
 The response ports have no ready. Each cycle with valid high carries one
 response, and the transport engine must take it at the next edge. A
