@@ -158,7 +158,7 @@ $(SLICE_BUILD)/views.hash: $(SLICE_BUILD)/3_2_place.odb flow/scripts/slice_place
 	$(slice_stamp)
 
 $(SLICE_VIEWS) &: $(SLICE_BUILD)/views.hash
-	@mkdir -p $(SLICE_LOGS)
+	@mkdir -p $(SLICE_LOGS) $(SLICE_ABSTRACT)
 	for corner in slow typical fast; do \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_ROOT=$(CURDIR) SLICE_ABSTRACT=$(CURDIR)/$(SLICE_ABSTRACT) \
 	  ABSTRACT_CORNER=$$corner SLICE_DB=$(CURDIR)/$(SLICE_BUILD)/3_2_place.odb \
