@@ -640,6 +640,13 @@ module pdc_cache_tb;
     release_cycle = cycle;
   endtask
 
+  function automatic void withdraw_requests();
+    for (int port = 0; port < 2; port++) begin
+      presenting[port] = 1'b0;
+      accepting[port] = 1'b0;
+    end
+  endfunction
+
   // rst_n is low for exactly the given number of clk cycles.
   task automatic pulse_core_reset(int length);
     begin_core_reset();
@@ -1868,6 +1875,11 @@ module pdc_cache_tb;
     generator[1] = 1'b1;
     wait_cycles(200);
     pulse_core_reset(CORE_RESET_CYCLES);
+
+    // Drop any word the ports held through the reset. It would be accepted
+    // with the first requests and could delay the one to its slice by the
+    // issue spacing.
+    withdraw_requests();
     tags.delete();
     for (int slice = 0; slice < SLICES; slice++)
       tags.push_back(send(1'b0, key_request(fresh_key(slice * SETS + $urandom_range(SETS - 1)), 32'd7, 1'b0,
