@@ -14,7 +14,8 @@ SLICE_HANDOFF := $(SLICE_BUILD)/handoff
 SLICE_VIEWS := $(SLICE_ABSTRACT)/pdc_slice.lef $(SLICE_ABSTRACT)/pdc_slice.slow.lib \
                $(SLICE_ABSTRACT)/pdc_slice.typical.lib $(SLICE_ABSTRACT)/pdc_slice.fast.lib \
                $(SLICE_HANDOFF)/pdc_slice.v $(SLICE_HANDOFF)/pdc_slice.sdc
-SLICE_STAGE := flow/scripts/corners.tcl flow/scripts/summary.tcl constraints/pdc_slice.func.sdc
+SLICE_STAGE := flow/scripts/corners.tcl flow/scripts/summary.tcl flow/scripts/free_test_controls.tcl \
+               constraints/pdc_slice.func.sdc
 
 SLICE_RTL := rtl/pdc_pkg.sv rtl/pdc_sync2.sv rtl/pdc_clock_gate.sv \
              rtl/pdc_sram_256x128.sv rtl/pdc_ring_node.sv \
@@ -72,7 +73,8 @@ $(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/floorplan.hash
 
 # PLACEMENT AND SCAN STITCHING
 $(SLICE_BUILD)/place.hash: $(SLICE_BUILD)/2_floorplan.odb flow/scripts/load.tcl \
-    flow/scripts/scan.tcl flow/scripts/place.tcl constraints/pdc_slice.func.sdc FORCE
+    flow/scripts/scan.tcl flow/scripts/place.tcl flow/scripts/free_test_controls.tcl \
+    constraints/pdc_slice.func.sdc FORCE
 	$(slice_stamp)
 
 $(SLICE_BUILD)/3_2_place.odb: $(SLICE_BUILD)/place.hash

@@ -101,10 +101,12 @@ report_clock_skew > $reports/cts_skew.rpt
 write_summary $reports/cts_before_repair.txt
 
 # TIMING AND HOLD REPAIR
-# Hold keeps 10 ps in hand for the parasitics of the routed block.
+# Hold keeps 20 ps in hand for the routed parasitics and for flat timing.
+source flow/scripts/free_test_controls.tcl
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
 detailed_placement
 check_placement
 global_connect

@@ -15,13 +15,8 @@ stitch_scan_chains
 write_db build/pdc_slice/3_1_global_place.odb
 
 # PORT BUFFERS
-# buffer_ports leaves out inputs under case analysis, so scan_en and
-# test_mode get their buffers by name.
+source flow/scripts/free_test_controls.tcl
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
-foreach port {scan_en test_mode} {
-  insert_buffer -net [get_nets $port] -buffer_cell BUFx4_ASAP7_75t_R \
-    -buffer_name ${port}_buffer -net_name ${port}_buffered
-}
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
@@ -32,6 +27,7 @@ repair_design
 # repairs in place and net weights from the timer.
 global_placement -density 0.60 -routability_driven -timing_driven -skip_initial_place
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # TIMING REPAIR
 repair_timing -setup

@@ -23,10 +23,16 @@ estimate_parasitics -global_routing
 write_summary $reports/global_route_before_repair.txt
 
 # REPAIR ON GLOBAL ROUTES
+# The first routed slice lost 6.6 ps of setup and 3.5 ps of hold from these
+# estimates to extraction, and about 100 pins crossed the slew limit, so
+# repair keeps margins on all three. Hold keeps 20 ps because flat timing
+# reads a slice's inner hold up to 6 ps worse than the slice alone.
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+source flow/scripts/free_test_controls.tcl
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_timing -hold -hold_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
 estimate_parasitics -global_routing
