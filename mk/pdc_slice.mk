@@ -31,7 +31,7 @@ define slice_stamp
 endef
 
 .PHONY: slice-synth slice-floorplan slice-place slice-report slice-picture slice-cts slice-route \
-        slice-final slice-views slice-route-picture ci-flow FORCE
+        slice-eco slice-final slice-views slice-route-picture ci-flow FORCE
 
 slice-synth: $(SLICE_SYNTH)/1_2_yosys.v
 slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
@@ -40,6 +40,7 @@ slice-report: $(SLICE_BUILD)/reports/place_summary.txt
 slice-picture: $(SLICE_BUILD)/reports/place.png
 slice-cts: $(SLICE_BUILD)/4_cts.odb
 slice-route: $(SLICE_BUILD)/5_2_route.odb
+slice-eco: $(SLICE_BUILD)/5_3_eco.odb
 slice-final: $(SLICE_BUILD)/final.gds
 slice-views: $(SLICE_VIEWS)
 slice-route-picture: $(SLICE_BUILD)/reports/route.png
@@ -115,8 +116,19 @@ $(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/route.hash
 	$(SLICE_OPENROAD) flow/scripts/route.tcl > $(SLICE_LOGS)/5_route.log 2>&1 \
 	  || (tail -20 $(SLICE_LOGS)/5_route.log; exit 1)
 
+# TIMING ECO
+# Repairs what extraction shows missing on the routed database, and passes
+# the database on unchanged when nothing misses.
+$(SLICE_BUILD)/eco.hash: $(SLICE_BUILD)/5_2_route.odb flow/scripts/eco.tcl $(SLICE_STAGE) FORCE
+	$(slice_stamp)
+
+$(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/eco.hash
+	@mkdir -p $(SLICE_LOGS)
+	$(SLICE_OPENROAD) flow/scripts/eco.tcl > $(SLICE_LOGS)/5_3_eco.log 2>&1 \
+	  || (tail -20 $(SLICE_LOGS)/5_3_eco.log; exit 1)
+
 # FINAL DATABASE AND REPORTS
-$(SLICE_BUILD)/finish.hash: $(SLICE_BUILD)/5_2_route.odb flow/scripts/finish.tcl $(SLICE_STAGE) FORCE
+$(SLICE_BUILD)/finish.hash: $(SLICE_BUILD)/5_3_eco.odb flow/scripts/finish.tcl $(SLICE_STAGE) FORCE
 	$(slice_stamp)
 
 $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.def &: $(SLICE_BUILD)/finish.hash
