@@ -40,7 +40,7 @@ slice-report: $(SLICE_BUILD)/reports/place_summary.txt
 slice-picture: $(SLICE_BUILD)/reports/place.png
 slice-cts: $(SLICE_BUILD)/4_cts.odb
 slice-route: $(SLICE_BUILD)/5_2_route.odb
-slice-eco: $(SLICE_BUILD)/5_3_eco.odb
+slice-eco: $(SLICE_BUILD)/5_4_eco.odb
 slice-final: $(SLICE_BUILD)/final.gds
 slice-views: $(SLICE_VIEWS)
 slice-route-picture: $(SLICE_BUILD)/reports/route.png
@@ -117,18 +117,28 @@ $(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/route.hash
 	  || (tail -20 $(SLICE_LOGS)/5_route.log; exit 1)
 
 # TIMING ECO
-# Repairs what extraction shows missing on the routed database, and passes
-# the database on unchanged when nothing misses.
+# Two rounds repair what extraction shows missing on the routed database.
+# A round passes the database on unchanged when nothing misses.
 $(SLICE_BUILD)/eco.hash: $(SLICE_BUILD)/5_2_route.odb flow/scripts/eco.tcl $(SLICE_STAGE) FORCE
 	$(slice_stamp)
 
 $(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/eco.hash
 	@mkdir -p $(SLICE_LOGS)
-	$(SLICE_OPENROAD) flow/scripts/eco.tcl > $(SLICE_LOGS)/5_3_eco.log 2>&1 \
+	ECO_ROUND=1 ECO_INPUT=$(SLICE_BUILD)/5_2_route.odb ECO_OUTPUT=$@ \
+	  $(SLICE_OPENROAD) flow/scripts/eco.tcl > $(SLICE_LOGS)/5_3_eco.log 2>&1 \
 	  || (tail -20 $(SLICE_LOGS)/5_3_eco.log; exit 1)
 
+$(SLICE_BUILD)/eco_2.hash: $(SLICE_BUILD)/5_3_eco.odb flow/scripts/eco.tcl $(SLICE_STAGE) FORCE
+	$(slice_stamp)
+
+$(SLICE_BUILD)/5_4_eco.odb: $(SLICE_BUILD)/eco_2.hash
+	@mkdir -p $(SLICE_LOGS)
+	ECO_ROUND=2 ECO_INPUT=$(SLICE_BUILD)/5_3_eco.odb ECO_OUTPUT=$@ \
+	  $(SLICE_OPENROAD) flow/scripts/eco.tcl > $(SLICE_LOGS)/5_4_eco.log 2>&1 \
+	  || (tail -20 $(SLICE_LOGS)/5_4_eco.log; exit 1)
+
 # FINAL DATABASE AND REPORTS
-$(SLICE_BUILD)/finish.hash: $(SLICE_BUILD)/5_3_eco.odb flow/scripts/finish.tcl $(SLICE_STAGE) FORCE
+$(SLICE_BUILD)/finish.hash: $(SLICE_BUILD)/5_4_eco.odb flow/scripts/finish.tcl $(SLICE_STAGE) FORCE
 	$(slice_stamp)
 
 $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.def &: $(SLICE_BUILD)/finish.hash

@@ -18,7 +18,9 @@ else
 fi
 
 # SLICE UTILIZATION
-database=${SLICE_DB:-$({ ls build/pdc_slice/3_2_place.odb build/pdc_slice/[4-6]_*.odb build/pdc_slice/final.odb 2>/dev/null || true; } | tail -1)}
+# The specification sets the utilization that the slice starts from, so it
+# is read on the placed database, before the tree and hold repair.
+database=${SLICE_DB:-build/pdc_slice/3_2_place.odb}
 if [ -f "$database" ]; then
   output=$(DATABASE=$database openroad -no_init -threads "$threads" -exit scripts/slice_utilization.tcl 2>&1) || status=1
   grep -E '^(PASS|FAIL|Error)' <<< "$output" || status=1

@@ -2,18 +2,25 @@ set corners {slow fast}
 source flow/scripts/corners.tcl
 source flow/scripts/summary.tcl
 
+# ROUNDS
+# A net that a round touches is timed without its wire until it is routed,
+# so a slew miss behind a resized driver can be left for the next round.
+set round $::env(ECO_ROUND)
+set eco_input $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+
 # EXTRACTED PARASITICS
 # Extraction rewrites every wire of the block that it measures, and the
 # detailed router reads the rewritten wires back as violations all over the
 # slice. The routed database is therefore extracted in a session of its own.
-set spef build/pdc_slice/eco_before.spef
+set spef build/pdc_slice/eco_${round}_before.spef
 exec openroad -no_init -threads [ord::thread_count] -exit << "
-  read_db build/pdc_slice/5_2_route.odb
+  read_db $eco_input
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
 " >@ stdout 2>@ stderr
 
-read_db build/pdc_slice/5_2_route.odb
+read_db $eco_input
 set ::clock_tree_built 1
 read_sdc constraints/pdc_slice.func.sdc
 source $platform_dir/setRC.tcl
@@ -27,14 +34,14 @@ file mkdir $reports
 foreach corner $corners {
   read_spef -corner $corner $spef
 }
-write_summary $reports/eco_before.txt
-report_checks -path_delay max -group_path_count 20 -scenes slow -digits 1 > $reports/eco_setup_before.rpt
-report_checks -path_delay min -group_path_count 20 -scenes fast -digits 1 > $reports/eco_hold_before.rpt
+write_summary $reports/eco_${round}_before.txt
+report_checks -path_delay max -group_path_count 20 -scenes slow -digits 1 > $reports/eco_${round}_setup_before.rpt
+report_checks -path_delay min -group_path_count 20 -scenes fast -digits 1 > $reports/eco_${round}_hold_before.rpt
 
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 set slew_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-utl::report "ECO start: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps, $slew_misses slew and capacitance misses"
+utl::report "ECO round $round start: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps, $slew_misses slew and capacitance misses"
 
 # HOLD MARGIN
 # Flat timing reads hold inside a slice up to 6 ps worse than the slice
@@ -43,8 +50,8 @@ set hold_margin 10
 
 # The stage passes the routed database on unchanged when nothing misses.
 if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $slew_misses == 0} {
-  utl::report "ECO: nothing to repair"
-  write_db build/pdc_slice/5_3_eco.odb
+  utl::report "ECO round $round: nothing to repair"
+  write_db $eco_output
   exit
 }
 
@@ -126,19 +133,19 @@ foreach net [$block getNets] {
   }
 }
 utl::report "ECO: $touched nets to route again"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+global_route -end_incremental -congestion_report_file $reports/eco_${round}_congestion.rpt
+detailed_route -output_drc $reports/eco_${round}_drc.rpt -verbose 1
 
 # The database is written ahead of extraction, which rewrites its wires.
-write_db build/pdc_slice/5_3_eco.odb
+write_db $eco_output
 
 # RESULT
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef build/pdc_slice/eco_after.spef
+write_spef build/pdc_slice/eco_${round}_after.spef
 foreach corner $corners {
-  read_spef -corner $corner build/pdc_slice/eco_after.spef
+  read_spef -corner $corner build/pdc_slice/eco_${round}_after.spef
 }
-write_summary $reports/eco_after.txt
+write_summary $reports/eco_${round}_after.txt
 set slew_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_after.rpt
-utl::report "ECO end: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps, $slew_misses slew and capacitance misses"
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_${round}_electrical_after.rpt
+utl::report "ECO round $round end: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps, $slew_misses slew and capacitance misses"

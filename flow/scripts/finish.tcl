@@ -2,7 +2,7 @@ set corners {slow fast}
 source flow/scripts/corners.tcl
 source flow/scripts/summary.tcl
 
-read_db build/pdc_slice/5_3_eco.odb
+read_db build/pdc_slice/5_4_eco.odb
 set ::clock_tree_built 1
 set reports build/pdc_slice/reports
 file mkdir $reports
