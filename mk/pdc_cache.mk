@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-CACHE_THREADS := 4
+CACHE_THREADS := 6
 CACHE_BUILD := build/pdc_cache
 CACHE_SYNTH := $(CACHE_BUILD)/synth
 CACHE_LOGS := $(CACHE_BUILD)/logs
@@ -134,3 +134,25 @@ $(CACHE_BUILD)/final.gds: $(CACHE_BUILD)/final.def $(CACHE_BUILD)/klayout.lyt bu
 $(CACHE_BUILD)/reports/route.png: $(CACHE_BUILD)/final.def flow/scripts/top_route_picture.py
 	klayout -zz -rd layout=$(CACHE_BUILD)/final.def -rd abstract=$(CURDIR)/$(CACHE_ABSTRACT)/pdc_slice.lef \
 	  -rd picture=$@ -r flow/scripts/top_route_picture.py
+
+# HAND-OFF VIEWS
+# One corner a session, as for the slice.
+CACHE_HANDOFF := $(CACHE_BUILD)/handoff
+CACHE_HANDOFF_VIEWS := $(CACHE_HANDOFF)/pdc_cache.lef $(CACHE_HANDOFF)/pdc_cache.v $(CACHE_HANDOFF)/pdc_cache.sdc \
+                       $(foreach corner,slow typical fast,$(CACHE_HANDOFF)/pdc_cache.$(corner).lib \
+                         $(CACHE_HANDOFF)/pdc_cache.$(corner).spef)
+
+.PHONY: cache-views
+cache-views: $(CACHE_HANDOFF_VIEWS) $(CACHE_BUILD)/final.gds
+
+$(CACHE_BUILD)/views.hash: $(CACHE_BUILD)/final.odb $(CACHE_VIEWS) flow/scripts/cache_views.tcl \
+    constraints/pdc_cache.func.sdc FORCE
+	$(call cache_stamp,$(filter-out FORCE,$^))
+
+$(CACHE_HANDOFF_VIEWS) &: $(CACHE_BUILD)/views.hash
+	@mkdir -p $(CACHE_LOGS)
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner $(CACHE_ENV) $(CACHE_OPENROAD) flow/scripts/cache_views.tcl \
+	    > $(CACHE_LOGS)/7_views_$$corner.log 2>&1 \
+	    || { tail -20 $(CACHE_LOGS)/7_views_$$corner.log; exit 1; }; \
+	done

@@ -29,8 +29,28 @@ close $source
 close $constraints
 read_sdc $abstract_dir/pdc_slice.$corner.sdc
 
-# PARASITICS
+# CLOCK TREE
+# Without a tree the clk pin of the view loads the top with 1 pF, and the
+# top's tree then misses hold at the slice pins by up to 224 ps. The view is
+# written over a tree built here with the slice's own buffers, which is not
+# saved.
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+if {[llength [[$block findNet clk] getITerms]] > 1} {
+  repair_clock_inverters
+  clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+    -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L}
+  foreach port {clk ring_clk} {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    insert_buffer -net [get_nets $port] -buffer_cell BUFx12_ASAP7_75t_L \
+      -location [list [expr {[ord::dbu_to_microns [$box xMax]] + 1.0}] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name ${port}_root -net_name ${port}_tree
+  }
+}
+set_propagated_clock [all_clocks]
+
+# PARASITICS
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} {

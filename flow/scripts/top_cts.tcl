@@ -301,8 +301,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10
-detailed_placement -max_displacement {80 80}
-check_placement -verbose
+legalize
 
 # REPORTS
 estimate_parasitics -placement

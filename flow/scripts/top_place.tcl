@@ -169,15 +169,13 @@ repair_design -slew_margin 20 -cap_margin 20
 # Cells that global placement left over the reverse-map copies, and those
 # moved out of the channel beside them, can lie 50 um from the nearest free
 # row, beyond the legalizer's default reach.
-detailed_placement -max_displacement {80 80}
-check_placement -verbose
+legalize
 
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 repair_design -slew_margin 20 -cap_margin 20
-detailed_placement -max_displacement {80 80}
-check_placement -verbose
+legalize
 
 # REPORTS
 # The reports are in the functional mode, with the test controls held again.

@@ -19,8 +19,7 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10
-detailed_placement -max_displacement {80 80}
-check_placement -verbose
+legalize
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
 
@@ -31,6 +30,7 @@ write_db $build_dir/5_1_global_route.odb
 
 # DETAILED ROUTE
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+write_db $build_dir/5_2_route.odb
 
 # ANTENNAS
 # The technology LEF of the kit states no antenna rules, so no diode is
@@ -39,7 +39,8 @@ check_antennas -report_file $reports/route_antenna.rpt
 
 # FILL
 # Only fillers without metal above the rails go in after routing.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

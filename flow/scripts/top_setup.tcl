@@ -44,3 +44,19 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set db [ord::get_db]
 set block [ord::get_db_block]
+
+# LEGALIZATION
+# Repair can upsize the fixed repeaters in the channels onto their
+# neighbours. They are released for the legalizer, which keeps them inside
+# the channel region, and fixed again.
+proc legalize {} {
+  set channel_cells [[[ord::get_db_block] findGroup channels] getInsts]
+  foreach inst $channel_cells {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement -max_displacement {80 80}
+  foreach inst $channel_cells {
+    $inst setPlacementStatus FIRM
+  }
+  check_placement -verbose
+}
