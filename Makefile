@@ -3,7 +3,7 @@ SHELL := /bin/bash
 
 THREADS ?= 6
 SIGNOFF_OUT := build/signoff_ci
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci function four-state early floorplan-check model signoff clean
 
@@ -36,7 +36,7 @@ include mk/checks.mk
 # SIGN-OFF
 # Every level is judged even when an earlier one fails, and the target fails
 # if any of them did.
-signoff: slice-final slice-views cache-final
+signoff: slice-final slice-views cache-final cache-views
 	status=0; \
 	signoff run signoff/pdc_slice.toml -j $(THREADS) || status=1; \
 	signoff run signoff/pdc_cache.toml -j $(THREADS) || status=1; \
