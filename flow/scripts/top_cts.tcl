@@ -141,10 +141,11 @@ proc clock_buffer {cell net loads x y name} {
     set net_option [list -net $net]
   }
   set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell {*}$net_option -load_pins $loads \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name]]
-  # insert_buffer appends a number to the names it is given.
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net]]
+  # insert_buffer appends a number to the names it is given. Yosys cannot
+  # read a cell and a net of one name.
   $inst rename $name
-  [[$inst findITerm Y] getNet] rename $name
+  [[$inst findITerm Y] getNet] rename ${name}_net
   return $inst
 }
 

@@ -128,13 +128,15 @@ proc slice_pin_location {instance pin_name} {
   return [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
 }
 
-proc channel_repeater {net loads location name} {
+proc channel_repeater {net loads location name {cell BUFx4_ASAP7_75t_L}} {
   global channel_cells
-  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net \
-    -load_pins $loads -location $location -buffer_name $name -net_name $name]]
-  # insert_buffer appends a number to the names it is given.
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -net $net \
+    -load_pins $loads -location $location -buffer_name $name -net_name ${name}_net]]
+  # insert_buffer appends a number to the names it is given. The net keeps
+  # a name of its own, because Yosys cannot read a cell and a net of one
+  # name.
   $buffer rename $name
-  [[$buffer findITerm Y] getNet] rename $name
+  [[$buffer findITerm Y] getNet] rename ${name}_net
   lappend channel_cells $buffer
   return $name/A
 }
@@ -151,9 +153,16 @@ foreach pin_name {w_rst_n w_ring_rst_n scan_en test_mode} {
 }
 
 # The ring and scan outputs of the last slice return over the slices, with a
-# repeater in every channel from the east end back to the top region.
+# repeater in every channel from the east end back to the top region. The
+# core scan returns must cross the row within 40% of the core period in the
+# func mode, which five BUFx4 missed by 39 ps at about 100 ps a hop, so
+# they take the clock branches' BUFx16f.
 foreach pin [get_pins {u_slice3/e_ring_valid u_slice3/e_ring_data[*] u_slice3/e_scan_out[*]}] {
   set pin_name [lindex [split [get_full_name $pin] /] end]
+  set cell BUFx4_ASAP7_75t_L
+  if {[string match {e_scan_out\[[0-6]\]} $pin_name]} {
+    set cell BUFx16f_ASAP7_75t_L
+  }
   set net [get_nets -of_objects $pin]
   set loads {}
   foreach load [get_pins -of_objects $net -filter direction==input] {
@@ -165,7 +174,7 @@ foreach pin [get_pins {u_slice3/e_ring_valid u_slice3/e_ring_data[*] u_slice3/e_
   lassign [slice_pin_location u_slice3 $pin_name] pin_x pin_y
   for {set k 0} {$k <= 4} {incr k} {
     set location [list [expr {$first_slice_x + $k * $slice_pitch - $channel / 2}] $pin_y]
-    set loads [channel_repeater $net $loads $location return${k}_[string map {[ _ ] {}} $pin_name]]
+    set loads [channel_repeater $net $loads $location return${k}_[string map {[ _ ] {}} $pin_name] $cell]
   }
 }
 
