@@ -17,21 +17,21 @@ latest_database() {
 }
 
 # NETLISTS AND PARASITICS
-# A level's sign-off run leaves its final netlist and extracted parasitics.
-# Until it exists, the netlist comes from the level's newest database and
-# the wires from the placement estimate.
+# A level's hand-off views give its final netlist and the parasitics
+# extracted from its routed database, one file a corner. Until they exist,
+# the netlist comes from the level's newest database and the wires from the
+# placement estimate.
 clock_tree=1
 parasitics=""
 for level in slice cache; do
-  signoff_dir_variable=${level^^}_SIGNOFF
-  signoff_dir=${!signoff_dir_variable:-build/signoff/pdc_$level}
-  if [ -f "$signoff_dir/layout/final.v" ] && [ -f "$signoff_dir/parasitics/SS.spef" ] \
-      && [ -f "$signoff_dir/parasitics/FF.spef" ]; then
-    cp "$signoff_dir/layout/final.v" "$work/pdc_$level.v"
-    for corner in SS FF; do
-      ln -sf "$(realpath "$signoff_dir/parasitics/$corner.spef")" "$work/pdc_$level.$corner.spef"
-    done
-    echo "$level: extracted parasitics from $signoff_dir"
+  handoff_variable=${level^^}_HANDOFF
+  handoff=${!handoff_variable:-build/pdc_$level/handoff}
+  if [ -f "$handoff/pdc_$level.v" ] && [ -f "$handoff/pdc_$level.slow.spef" ] \
+      && [ -f "$handoff/pdc_$level.fast.spef" ]; then
+    cp "$handoff/pdc_$level.v" "$work/pdc_$level.v"
+    ln -sf "$(realpath "$handoff/pdc_$level.slow.spef")" "$work/pdc_$level.SS.spef"
+    ln -sf "$(realpath "$handoff/pdc_$level.fast.spef")" "$work/pdc_$level.FF.spef"
+    echo "$level: extracted parasitics from $handoff"
     parasitics+="$level extracted, "
     continue
   fi

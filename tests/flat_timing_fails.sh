@@ -6,19 +6,21 @@ work=$(mktemp -d /tmp/flat_timing_fails.XXXXXX)
 trap 'rm -rf "$work"' EXIT
 
 # BROKEN PARASITICS
-# The slice's wires are given in picofarads instead of femtofarads, as if
-# extraction had gone wrong, so its lane outputs must break their budget.
+# The slice's wire capacitances are scaled up a hundredfold or more by their
+# unit, as if extraction had gone wrong, so its lane outputs must break
+# their budget.
 FLAT_WORK=$work/good scripts/flat_netlists.sh > "$work/netlists.log" 2>&1 \
   || { cat "$work/netlists.log"; exit 1; }
-mkdir -p "$work/slice_signoff/layout" "$work/slice_signoff/parasitics"
-cp "$work/good/pdc_slice.v" "$work/slice_signoff/layout/final.v"
-for corner in SS FF; do
-  sed 's/^\*C_UNIT 1 FF/*C_UNIT 1 PF/' "$work/good/pdc_slice.$corner.spef" > "$work/slice_signoff/parasitics/$corner.spef"
+mkdir -p "$work/slice_handoff"
+cp "$work/good/pdc_slice.v" "$work/slice_handoff/pdc_slice.v"
+for corner in SS:slow FF:fast; do
+  sed 's/^\*C_UNIT 1 [FP]F/*C_UNIT 100 PF/' "$work/good/pdc_slice.${corner%:*}.spef" \
+    > "$work/slice_handoff/pdc_slice.${corner#*:}.spef"
 done
-grep -q '^\*C_UNIT 1 PF' "$work/slice_signoff/parasitics/SS.spef"
+grep -q '^\*C_UNIT 100 PF' "$work/slice_handoff/pdc_slice.slow.spef"
 
 # CHECK
-if SLICE_SIGNOFF=$work/slice_signoff FLAT_WORK=$work/run FLAT_MODES=func \
+if SLICE_HANDOFF=$work/slice_handoff FLAT_WORK=$work/run FLAT_MODES=func \
     scripts/flat_timing.sh > "$work/check.log" 2>&1; then
   tail -20 "$work/check.log"
   echo "the flat timing check passed broken parasitics"
