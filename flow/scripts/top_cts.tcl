@@ -41,8 +41,10 @@ foreach clock {clk ring_clk} {
 }
 
 # REGISTER TREES
+# With BUFx4 and BUFx8 allowed, leaves of the ring_clk tree reached 72 ps of
+# slew at TT after routing, against 60 ps, so the tree uses BUFx12f alone.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -buf_list {BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
 set cts_roots {}
 foreach clock {clk ring_clk} {

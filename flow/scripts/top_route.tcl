@@ -16,7 +16,9 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/route_co
 # TIMING AFTER GLOBAL ROUTE
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
+# The first routed top read slews up to 378 ps at extraction on scan enable
+# nets that met 320 ps less 20% on these estimates, so repair keeps 40%.
+repair_design -slew_margin 40 -cap_margin 20
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10
 legalize
