@@ -133,6 +133,9 @@ foreach cell [get_cells -hierarchical *] {
   if {![$cell is_leaf]} continue
   set reference [get_property $cell ref_name]
   if {[string match fake* $reference]} continue
+  # The hand-off netlists hold the fill, decap and tap cells, which are no
+  # logic.
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} $reference]} continue
   set level [level_of [get_full_name $cell]]
   dict incr counts $level,cells
   dict incr counts flat,cells

@@ -51,6 +51,12 @@ modes = ["shift"]
 reason = "in test mode the reset synchronizers pass the reset port straight through for scan control"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_reset.core_reset_n"]
+modes = ["func"]
+reason = "the distributed core reset enters the top's ring node through the node's own two-flop synchronizer on ring_clk"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.u_node.request", "u_ring.u_node.acknowledge"]
 reason = "four-phase handshake of the top's ring node"
