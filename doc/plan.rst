@@ -578,8 +578,8 @@ Floorplan
 ---------
 
 The four slices stand in an east-west row, west of them the top region with
-all block ports on its west edge, and a 10 um channel after the top region
-and after every slice. The bus plan derives the figures below from the first
+all block ports on its west edge, and a channel of 9.72 um (at most 10 um)
+after the top region and after every slice. The bus plan derives the figures below from the first
 synthesis and the first global route.
 
 .. list-table::
@@ -591,12 +591,12 @@ synthesis and the first global route.
    * - slice
      - 93.96 x 214.65
      - five macros in two rows, the lookup pipeline in a 38 um middle band,
-       stations in the west and east strips, utilization 51% placed
+       stations in the west and east strips, utilization 51.8% placed
    * - top die
-     - 523.6 x 219.0
-     - top region, four slices, five channels
+     - 509.76 x 218.97
+     - top region of 85.32 um, four slices, five channels
    * - channel
-     - 10.0 wide
+     - 9.72 wide
      - rows with taps for the top's repeaters and tie cells only
 
 The plan's first slice outline, about 98 x 196 um, overflowed global route,
@@ -604,6 +604,34 @@ because the 28 um band between the macro rows is the only horizontal path
 across the first macro column and 1,077 nets cross it. We made the slice
 taller and narrower to give the band 38 um and the macro ends a corridor of
 rows each. The review table lists this change.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that declares it in the README. From then
+on, an RTL change needs a reason from a report, a review or a failing test,
+named in its commit. The outline is fixed with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die box (um)
+     - Core box (um)
+   * - ``pdc_slice``
+     - (0, 0) to (93.96, 214.65)
+     - (0, 0.27) to (93.96, 214.38)
+   * - ``pdc_cache``
+     - (0, 0) to (509.76, 218.97)
+     - (0, 2.16) to (509.76, 216.81)
+
+The slice starts at 51.8% utilization with its macros after placement
+(51.3% on the floorplan), within 2 points of the 53% target. The outline
+for exactly 53% would have a core of about 19,470 um2, 3% less than the
+20,117 um2 of this one. We keep this outline because the first one, of
+about the size that 53% gives, overflowed global route, and this is the
+smallest that has routed. The slices stand on a 103.68 um pitch from
+x = 95.04 um, with 9.72 um channels.
 
 Slices route M1 to M5 and take their supply on M5 straps. The top routes to
 M7 and uses M6 and M7 over the slices for clocks, resets and the returns of

@@ -65,6 +65,24 @@ and FF loaded together, and the routed row uses extracted parasitics.
      - 0
      - 0
      - 3,655
+   * - slice_rebuild, routed
+     - slice, 93.96 x 214.65
+     - detailed route
+     - +26.0
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 3,966
+   * - slice_rebuild, two ECO rounds
+     - slice, 93.96 x 214.65
+     - ECO, GDS, sign-off
+     - +25.4
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0
+     - 3,968
    * - top_channels, soft blockages
      - top, 523.6 x 219.0
      - placement
@@ -83,3 +101,12 @@ and FF loaded together, and the routed row uses extracted parasitics.
      - not routed
      - not run
      - 2,744
+   * - top_route, second build on the final slice
+     - top, 509.76 x 218.97
+     - detailed route, GDS, sign-off
+     - +74.7
+     - 0
+     - -4.2 (FF)
+     - 0
+     - 0
+     - 2,886

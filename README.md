@@ -9,39 +9,42 @@ row. Every slice answers at the same latency of 16 cycles.
 
 ![Placed top level with its four slices](runs/top_place.png)
 
-The design is **not signed off**. The slice is routed to GDS and its full
-`signoff run` ends in SIGNOFF FAIL with 20 checks passed and 8 open. The top
-has its clock tree and a global route without overflow, but its detailed
-route did not finish. Every open item stands in `signoff/pending` with its
+The design is **not signed off**. Both levels are routed to GDS from the
+committed files. The slice's full `signoff run` passes every check but one
+slew miss on one pin. The top's run ends in SIGNOFF FAIL with 20 checks
+passed. Its misses are listed under Open items, and the crossing entry that
+it lacked has been added and passes on its own (`--only crossings`). The RTL is frozen
+(see RTL freeze). Every open item stands in `signoff/pending` with its
 figure.
 
 ## Targets and results
 
-Figures marked "est." rest on the typical-only SRAM views, and those of the
-top also on estimated parasitics. The bench, mutant and coverage figures come
-from commit fbbe342. The slice's layout was built from the RTL of commit
-d52a766, before the two behaviour-preserving edits of 169adb9, and the top's
-layout from the RTL of 228bd13 with the slice as a hard block.
+Figures marked "est." rest on the typical-only SRAM views. The slice
+figures come from its sign-off run on the final database (runs/signoff.csv,
+runs/slice_rebuild.rst), and the top figures from its sign-off run and
+runs/top_route.rst, all on the RTL of the freeze.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, slice | 1176 ps, setup slack not negative | -5.8 ps on 14 endpoints, routed and extracted (est.) | slice sign-off run, runs/slice_route.rst |
-| Core clock at SS, top | 1176 ps, setup slack not negative | +7.7 ps at global route (est.) | runs/top_route.rst |
-| Hold at FF, slice | not negative | +6.4 ps routed (est.) | runs/slice_route.rst |
-| Hold at FF, flat | not negative | -22.0 ps with estimated slice parasitics, -6.1 ps with the slice's extracted SPEF | `make flat-timing` |
+| Core clock at SS, slice | 1176 ps, setup slack not negative | +25.4 ps (est.) | slice sign-off run |
+| Core clock at SS, top | 1176 ps, setup slack not negative | +74.7 ps (est.) | top sign-off run |
+| Hold at FF, slice | not negative | +12.5 ps (est.) | slice sign-off run |
+| Hold at FF, top | not negative | -4.2 ps on 3 port endpoints (fails) | top sign-off run |
+| Hold, flat | not negative | -31.1 ps at SS and -5.3 ps at FF in func mode, on top ports into top registers; every inter-level hop meets hold (see open items) | `make flat-timing` |
 | Throughput, uniform peers | at least 1.5 requests a cycle | 1.559 | bench `+test=workload` |
 | Uncontended latency | at most 16 cycles, equal for all slices | 16, spread 0 | bench `+test=latency` |
-| Clock insertion, flat | at most 595 ps to every flop and SRAM pin | 576.5 ps (est., top at global route) | `make targets` |
-| Clock insertion in the slice | about 280 ps | 232 to 282 ps, mean 255 ps | runs/slice_route.rst |
-| Static IR drop, slice | at most 1.0% | passes in the slice's sign-off run | slice sign-off run |
-| Static IR drop, top | at most 2.0% | not run, the top is not routed | |
-| SLVT share | at most 28% of cells | slice 8.0%, top 14.2%, flat 9.0% | `make targets` |
-| Slice utilization | 53% | 51.7% placed | floorplan check |
-| Cells, slice | about 26,000 (locked ceiling 52,000) | 23,576 after synthesis | runs/slice_place.rst |
-| Cells, top | about 16,000 (locked ceiling 32,000) | 18,661 with the 4 slices and 3 SRAMs | runs/top_place.rst |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | top 27 and 16, slice 26 and 16 | `make function` |
-| Coverage | 90% of lines and branches | top 99.6% and 98.4%, slice 99.1% and 97.4% | `signoff run --only coverage` |
-| Scan shift | every chain shifts intact | 8 chains at each level pass | `make scan-shift` |
+| Clock insertion, flat | at most 595 ps to every flop and SRAM pin | 580.5 ps, at the free map's read clock | `make targets` |
+| Clock insertion in the slice | about 280 ps | 233 to 286 ps, mean 254 ps at SS | runs/slice_rebuild.rst |
+| Static IR drop, slice | at most 1.0% | 0.45% (VSS) | slice sign-off run |
+| Static IR drop, top | at most 2.0% | 9.6% on VDD, 9.3% on VSS, worst inside slice 2 (fails) | top sign-off run |
+| SLVT share | at most 28% of cells | slice 7.1%, top 15.1%, flat 8.2% | `make targets` |
+| Slice utilization | 53% at the start | 51.8% placed, 55.1% routed | `make targets` |
+| Cells, slice | about 26,000 (locked ceiling 52,000) | 23,628 after synthesis | slice sign-off run |
+| Cells, top | about 16,000 (locked ceiling 32,000) | 18,654 after synthesis with the 4 slices and 3 SRAMs, 20,907 standard cells routed | top sign-off run |
+| Power on the workload, slice | | 28.5 mW at TT, 22.1 mW in the SRAMs (est.) | slice sign-off run |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 26 and 16, top 27 and 16 | `make function` |
+| Coverage | 90% of lines and branches | slice 99.1% and 97.4%, top 99.6% and 98.4% | `make function` |
+| Scan shift | every chain shifts intact | 8 chains at each level pass, on the placed databases | `make scan-shift` |
 
 ## Layout of the repository
 
@@ -73,34 +76,58 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the
-four-state simulation, the slice's flow through global placement with its
-constraint checks, `signoff run --early` at both levels and the floorplan
-check. Other targets:
+It runs `signoff run --only lock,design,bench,mutants,coverage` at both
+levels, the four-state simulation, the slice's flow through global
+placement with its constraint checks, `signoff run --early` at both levels
+and the floorplan check. Other targets:
 
 | Target | Does |
 |---|---|
 | `make slice-place`, `make cache-place` | a level through placement, each stage redone when its inputs change |
-| `make slice-final`, `make slice-views` | the routed slice, its GDS, and its LEF, Liberty, netlist, SPEF and SDC |
-| `make cache-final` | the routed top with the slices' GDS merged |
+| `make slice-route`, `make slice-eco` | the routed slice, then two timing ECO rounds on the routed database |
+| `make slice-final`, `make slice-views` | the slice's GDS, and its LEF, Liberty, netlist, SPEF and SDC |
+| `make cache-final`, `make cache-views` | the routed top with the slices' GDS merged, and its LEF, Liberty, netlist, SPEF and SDC |
 | `make checks` | scan shift simulation, flat timing and the own targets |
 | `make model` | both Murphi models, outside CI |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS with its views, then `signoff` and the project's own checks |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not
-committed.
+committed. The slice's ECO rounds need about 14 GB each.
+
+## RTL freeze
+
+The RTL is frozen from the commit that adds this section. An RTL change
+from here on needs a reason from a report, a review or a failing test,
+named in its commit. The outline is fixed with it, and the specification's
+Floorplan section gives the die and core boxes of both levels: the slice is
+93.96 x 214.65 um and the top 509.76 x 218.97 um. The slice starts at 51.8%
+utilization against the 53% target. An outline for exactly 53% would be
+3% smaller, about the size of the first outline, which overflowed global
+route, so this one stands.
 
 ## Open items
 
-- The slice misses setup by 5.8 ps at SS on the response lane's empty bit,
-  which steers the whole injection select. `scan_en` has no buffer tree, so
-  4,039 pins miss the slew limit in the routed slice.
-- Equivalence, the RTL comparison and the crossing check of the slice ran
-  before the configuration listed the inserted scan and the ring node's
-  crossings, and the layout predates the last two RTL edits.
-- One gate-level run (`reset_core`, seed 2) answers the first request to
-  slice 3 after a core reset in 17 cycles. It is not yet traced.
-- The top's detailed route, GDS and full sign-off run are not done.
-- Coverage is not yet run in CI, and RTL freeze is not declared.
-- Where `signoff` itself could not judge an item, no `tool:` row has been
-  needed so far.
+Each stands in `signoff/pending` with its figure.
+
+- Slice: one pin, `u_station_b.word[42]` D, reads 518.6 ps of slew against
+  320 ps after two ECO rounds. Its net keeps a 212 um detour of the router.
+- Top: hold misses of 1.6 to 4.2 ps at 1 to 3 port endpoints. The top has
+  no timing ECO stage yet.
+- Top: static IR drop of 9.6% against 2.0%, worst inside slice 2. The join
+  from the top's M8 and M9 straps to the slices' M5 straps needs rework.
+- Top: 37 `ring_clk` pins over the 60 ps clock slew limit at TT (113.6 ps),
+  and 2,204 n-wells without a tap in the merged GDS inside the slices,
+  although the slice alone passes that item. Neither is traced yet.
+- Top: equivalence and the RTL comparison flag the slices' scan inputs,
+  which the top's chains reach after placement, and the RTL comparison
+  flags two `u_steer` lane registers. Not traced yet.
+- Flat timing fails hold on top ports into top registers (-31.1 ps at SS).
+  Flat timing takes its port reference at a register near the mean of all
+  registers, slices included, and the top alone does not, so this is not
+  yet shown to be a real miss. Every hop between levels meets hold.
+- The tree step of the slice keeps 20 ps of hold and inserted 5,661
+  buffers, twice as many as at 10 ps, for little gain inside the slice.
+- CI took 40 minutes on a clean clone while the top was routing on the same
+  machine, against the 20 minute aim.
+- No `tool:` row was needed: `signoff` served every item it was asked to
+  judge.
