@@ -29,3 +29,7 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw = { fakeram_256x128 = 2.0 }
+
+[[goal]]
+figure = "die_area_um2"
+max = 19750
