@@ -3,10 +3,10 @@ set slice_database build/pdc_slice/3_2_place.odb
 set cache_database build/pdc_cache/3_2_place.odb
 
 # SLICE
-# Cells, taps and macros over the core. The tolerance covers the growth from
-# the floorplan estimate through repair and legalization.
+# Cells, taps and macros over the core after placement. The specification
+# starts the slice at 53%, which we hold to half a point.
 set slice_utilization_pct 53.0
-set slice_utilization_tolerance_pct 2.0
+set slice_utilization_tolerance_pct 0.5
 set slice_macro_halo_um 2.0
 set slice_macro_orientations {
   u_ctx0.u_macro MY

@@ -33,10 +33,10 @@ read_verilog $netlist
 link_design pdc_slice
 
 # OUTLINE
-# The core is 1740 sites by 793 rows and stands one row clear of the north
+# The core is 1740 sites by 775 rows and stands one row clear of the north
 # and south edges, because rails on the die edge lose their vias.
 set width 93.960
-set height 214.650
+set height 209.790
 set row_height 0.270
 initialize_floorplan -site asap7sc7p5t \
   -die_area "0 0 $width $height" \
