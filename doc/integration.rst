@@ -2,23 +2,105 @@ Khambalia-PDC integration notes
 ===============================
 
 The cache is delivered as one hard block, ``pdc_cache``, holding four
-placed copies of the hardened ``pdc_slice`` in an east-west row. The
-outline is fixed at RTL freeze and is given by the block's LEF. What the
-pins do is described in "Khambalia-PDC interface", and the behaviour behind
-them in the Khambalia-PDC specification.
+placed copies of the hardened ``pdc_slice`` in an east-west row. Its outline
+is fixed at RTL freeze and is given by the block's LEF. What the pins do is
+described in "Khambalia-PDC interface", and the behaviour behind them in the
+Khambalia-PDC specification. This note gives only what the chip needs to
+place, feed, clock, constrain and test the block.
+
+Pins
+----
+
+Every signal pin is on the west edge, on M4, grouped by interface. The table
+is generated from the routed top (``make bus-layers``). The figures shown
+are from the old outline of the top_route run (509.76 x 218.97 um). The new
+outline is 4.86 um lower, and the spans are regenerated with the release
+build.
+
+.. include:: bus_layers.rst
+   :start-after: Signal pins of the top, by edge and layer.
+   :end-before: Signal pins of the slice, by edge and layer.
+
+Signals route inside the block up to M7, and M6 and M7 are used over the
+whole row, so chip signals must go around the block. M8 and M9 carry only
+the block's supply.
+
+Supply connection
+-----------------
+
+The block's grid runs on M8 and M9 over the whole die and reaches the
+slices' M5 straps through via stacks. Its supply pins are M9 shapes on the
+north and south edges (47 for VDD and 47 for VSS on each edge in the old
+build). The static drop budget of 3% per rail is shared out as 2.0% at the
+top and 1.0% inside the slice.
+
+The positions and pitch at which the chip's grid must land on the block,
+and the drop that results, come from the grid derivation of the
+specification and are not fixed yet. On the old build the top reads 9.6%
+on VDD and 9.3% on VSS when fed at every M9 pin shape (top sign-off run),
+against its 2.0% share, so that grid is being reworked.
 
 Clocks
 ------
 
-The block needs two clocks, ``clk`` and ``ring_clk``, at the periods of
-the specification's clock table. They are asynchronous to each other and
-need no phase relation. Both must run while a reset is low. ``clk`` must
-also run whenever the ring is used, because every ring access ends with a
-handshake into the ``clk`` domain and does not return without it.
+The block needs ``clk`` (1176 ps) and ``ring_clk`` (10 ns). They are
+asynchronous to each other and need no phase relation. Both must run while
+a reset is low. ``clk`` must also run whenever the ring is used, because
+every ring access ends with a handshake into the ``clk`` domain and does not
+return without it.
 
-The clock insertion target inside the block, to every flop and SRAM pin,
-stands in the targets table of the README. The chip's clock tree should
-balance the parser's and transport engine's flops to that figure.
+The clock insertion inside the block is at most 595 ps to every flop and
+SRAM pin, slices included, measured flat from the clock port. The chip's
+tree should balance the parser's and transport engine's flops to that
+figure. The old-outline builds reach 580.5 ps, at the free map's read clock
+(targets check on the top_route and slice_rebuild databases).
+
+Port budgets
+------------
+
+The hand-off SDC holds these budgets. Delays count from the clock arrival at
+the block's port reference register, whose choice the specification gives.
+Every minimum delay is 0 ps. Outputs are timed into 5 fF, and inputs are
+driven by a ``BUFx2_ASAP7_75t_R``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ps)
+     - Output delay (ps)
+   * - ``req_rx_valid``, ``req_rx_data``, ``req_tx_valid``, ``req_tx_data``
+     - ``clk``
+     - 470
+     -
+   * - ``req_rx_ready``, ``req_tx_ready``
+     - ``clk``
+     -
+     - 470
+   * - ``rsp_a_*``, ``rsp_b_*``
+     - ``clk``
+     -
+     - 590
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 4,500
+     - 4,500
+   * - ``scan_in[0:6]``, ``scan_out[0:6]``, ``scan_en``, ``test_mode``
+     - ``clk``
+     - 40% of the period
+     - 40% of the period
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``ring_clk``
+     - 40% of the period
+     - 40% of the period
+   * - every port, shift mode
+     - both, 10 ns
+     - 4,000
+     - 4,000
+
+``rst_n`` and ``ring_rst_n`` are not timed to a clock edge. The SDC bounds
+each to one period of its own clock from the pin, and checks no hold.
 
 Resets
 ------
@@ -26,19 +108,32 @@ Resets
 ``rst_n`` and ``ring_rst_n`` are active low and can be driven from any
 source. Each is asserted asynchronously and released through a
 synchronizer of its own domain inside the block, so the release need not
-be aligned to either clock. Their minimum low times are in the specification's
-"Clocks, modes and resets" section. The two resets are independent and may
-be released in either order.
+be aligned to either clock.
 
-At power-up we expect this sequence:
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - After release
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - about 4,100 ``clk`` cycles (4.8 us) of initialization, then
+       ``req_rx_ready`` and ``req_tx_ready`` rise
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - ``ring_in_ready`` rises once the ring side of every node is out of
+       reset
+
+The two resets are independent and may be released in either order. At
+power-up we expect this sequence:
 
 #. Start both clocks, with ``test_mode`` and ``scan_en`` low.
 #. Hold ``rst_n`` and ``ring_rst_n`` low for at least their minimum times.
 #. Release them, in either order.
 #. Wait for ``ring_in_ready`` before the first ring access.
 #. Wait for ``req_rx_ready`` and ``req_tx_ready``, or poll STATUS bit 0 over
-   the ring, before sending requests. The core initializes for about 4,100
-   ``clk`` cycles (about 4.8 us) after ``rst_n`` is released.
+   the ring, before sending requests.
 
 A core reset alone forgets every context, so the NIC must treat every
 delivery context as closed afterwards. Requests in flight when ``rst_n``
@@ -50,10 +145,11 @@ only loses the ring packet in flight.
 Register ring
 -------------
 
-The ring master sends one packet at a time and waits for it to return.
-The rules for each word are in the "Register ring" section of the
-interface notes. A
-master loop looks like this:
+The ring runs from ``ring_in`` through the top's node, the four slices in
+order and back through the top to ``ring_out``, all on ``ring_clk``. The
+ring master sends one packet at a time and waits for it to return. The
+rules for each word are in the "Register ring" section of the interface
+notes. A master loop looks like this:
 
 #. Wait for ``ring_in_ready``.
 #. Send the header and, in the next ``ring_clk`` cycle, the data word.
@@ -63,16 +159,46 @@ master loop looks like this:
    fault.
 
 A packet lost to a ring reset is recognized as the interface notes
-describe, and the master sends it again. The ring pins have their own
-budget on ``ring_clk`` in the hand-off SDC.
+describe, and the master sends it again.
 
 Scan
 ----
 
 Eight chains run from ``scan_in[n]`` to ``scan_out[n]`` through the top and
-the four slices in order. Chains 0 to 6 hold ``clk`` flops and chain 7
-holds ``ring_clk`` flops. In the shift mode both clocks run at the shift period of the
-specification, with ``scan_en`` and ``test_mode`` at 1.
+the four slices. Chains 0 to 6 hold ``clk`` flops and chain 7 holds
+``ring_clk`` flops. In the shift mode both clocks run at 10 ns, with
+``scan_en`` and ``test_mode`` at 1. The lengths below are counted by the
+placement steps of the top_route run (top) and the slice_rebuild run
+(slice), and each chain holds its top flops and four slice segments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Top flops
+     - Flops a slice
+     - Length
+   * - 0, 3
+     - ``clk``
+     - 415
+     - 549
+     - 2,611
+   * - 1, 2, 4, 5
+     - ``clk``
+     - 416
+     - 549
+     - 2,612
+   * - 6
+     - ``clk``
+     - 416
+     - 550
+     - 2,616
+   * - 7
+     - ``ring_clk``
+     - 129
+     - 86
+     - 473
 
 Points for the test program:
 
@@ -85,56 +211,75 @@ Points for the test program:
   and must hold them high while shifting.
 - Synchronizer flops are not in any chain.
 
-Physical
---------
-
-- All pins are on the west edge, grouped as requests, responses, register
-  ring, clocks and resets, and test.
-- The block routes signals up to M7. M8 and M9 carry the supply over the
-  whole block, so chip nets go around it.
-- The static IR-drop budget of the block is shared between the levels, 1.0%
-  inside the slice and 2.0% at the top.
-- The SRAM views of the ASAP7 kit are typical only, so timing figures that
-  involve the macros are estimates, derated by 10% in the hand-off SDC.
-
 Hand-off views
 --------------
 
-``make`` builds the views of both levels. ``$(HANDOFF)`` stands for the
-hand-off folder of the Makefile.
+``make`` builds the views of both levels into the build folder. The
+Liberty corners are SS (``slow``), TT (``typical``) and FF (``fast``),
+each written in a session of its own. The SDC of each mode is kept in
+``constraints/``, and the views step writes the functional one as the tool
+reads it back.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 14 14 36 36
 
    * - View
+     - Make target
      - ``pdc_slice``
      - ``pdc_cache``
    * - GDS
+     - ``slice-final``, ``cache-final``
      - ``build/pdc_slice/final.gds``
-     - ``build/pdc_cache/final.gds``
+     - ``build/pdc_cache/final.gds``, slices merged
    * - LEF
-     - ``build/pdc_slice/abstract/``
-     - ``$(HANDOFF)/pdc_cache.lef``
-   * - Liberty, SS and FF
-     - ``build/pdc_slice/abstract/``
-     - ``$(HANDOFF)/pdc_cache_ss.lib``, ``$(HANDOFF)/pdc_cache_ff.lib``
+     - ``slice-views``, ``cache-views``
+     - ``build/pdc_slice/abstract/pdc_slice.lef``
+     - ``build/pdc_cache/handoff/pdc_cache.lef``
+   * - Liberty
+     - ``slice-views``, ``cache-views``
+     - ``build/pdc_slice/abstract/pdc_slice.CORNER.lib``
+     - ``build/pdc_cache/handoff/pdc_cache.CORNER.lib``
    * - Netlist
-     - ``$(HANDOFF)/pdc_slice.v``
-     - ``$(HANDOFF)/pdc_cache.v``
+     - ``slice-views``, ``cache-views``
+     - ``build/pdc_slice/handoff/pdc_slice.v``
+     - ``build/pdc_cache/handoff/pdc_cache.v``
    * - SPEF
-     - ``$(HANDOFF)/pdc_slice.spef``
-     - ``$(HANDOFF)/pdc_cache.spef``
+     - ``slice-views``, ``cache-views``
+     - ``build/pdc_slice/handoff/pdc_slice.CORNER.spef``
+     - ``build/pdc_cache/handoff/pdc_cache.CORNER.spef``
    * - SDC, functional
-     - ``constraints/pdc_slice.func.sdc``
-     - ``constraints/pdc_cache.func.sdc``
+     - ``slice-views``, ``cache-views``
+     - ``constraints/pdc_slice.func.sdc``, and as written
+       ``build/pdc_slice/handoff/pdc_slice.sdc``
+     - ``constraints/pdc_cache.func.sdc``, and as written
+       ``build/pdc_cache/handoff/pdc_cache.sdc``
    * - SDC, scan shift
+     - none (source file)
      - ``constraints/pdc_slice.shift.sdc``
      - ``constraints/pdc_cache.shift.sdc``
 
-Sign-off status
----------------
+The source SDC files in ``constraints/`` read ``/opt/signoff/sdc.tcl`` to
+find the port reference register. The SDC written by the views step names
+that register directly and stands alone.
 
-The block is not signed off until one ``make signoff`` run gives SIGNOFF
-PASS at both levels and the project's own checks pass. Until then every
-open item stands in ``signoff/pending`` with its best figure.
+What is not signed off
+----------------------
+
+The block is signed off only when one ``make signoff`` run gives SIGNOFF
+PASS at both levels and the project's own checks pass. The README lists the
+verdict of the last run and every open item, and ``signoff/pending`` holds
+each one with its figure. Beyond those, the following are outside what the
+block's sign-off can show:
+
+- The SRAM views of the ASAP7 kit are typical only, so every timing and
+  power figure that involves a macro is an estimate, derated by 10% in the
+  SDC.
+- The macros have no layout, and the GDS holds them as empty cells. DRC and
+  LVS cover everything around them and nothing inside.
+- The static drop is judged with the block's own feed model, not with the
+  chip's grid.
+- Flat timing covers both levels of the block, not the parser and transport
+  engine, which the port budgets stand for.
+- The scan chains are checked by a shift simulation through every chain.
+  No ATPG has been run.
