@@ -88,6 +88,155 @@ foreach iterm $sram_pins {
 }
 detailed_placement
 
+# SCAN ORDER ALONG THE TREE
+# The chains were stitched by location before the tree existed, so most hops
+# joined flops on different branches, and with 5% OCV such a hop loses the
+# reconvergence credit of everything below the branch point. Each chain keeps
+# its flops and ports and is stitched again depth first along the tree, so
+# that consecutive flops share a leaf wherever the chain allows.
+proc clock_parent {inst} {
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm A]
+  }
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        return [$driver getInst]
+      }
+    }
+  }
+  return ""
+}
+
+proc scan_successor {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set found [scan_successor [[$inst findITerm Y] getNet]]
+      if {$found ne ""} {
+        lappend ::scan_buffers $inst
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+proc visit_branch {node} {
+  upvar #0 scan_children children scan_position position scan_order order
+  set pending [dict get $children $node]
+  while {[llength $pending]} {
+    lassign $position from_x from_y
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach child $pending {
+      lassign [$child getLocation] x y
+      set distance [expr {abs($x - $from_x) + abs($y - $from_y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $index
+      }
+      incr index
+    }
+    set child [lindex $pending $best]
+    set pending [lreplace $pending $best $best]
+    if {[dict exists $children $child]} {
+      visit_branch $child
+    } else {
+      lappend order $child
+      set position [$child getLocation]
+    }
+  }
+}
+
+proc shared_leaves {flops} {
+  set count 0
+  foreach previous [lrange $flops 0 end-1] next [lrange $flops 1 end] {
+    if {[[$previous findITerm CLK] getNet] eq [[$next findITerm CLK] getNet]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set scan_buffers {}
+set chains [llength [get_ports w_scan_in*]]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [scan_successor [[$block findBTerm "w_scan_in\[$chain\]"] getNet]]
+  set head [$first getNet]
+  set flops {}
+  set iterm $first
+  while {$iterm ne ""} {
+    lappend flops [$iterm getInst]
+    set iterm [scan_successor [[[$iterm getInst] findITerm QN] getNet]]
+  }
+
+  # Tail: the load that leads to the port, on the last net that serves the
+  # port alone or on a repair buffer's net that it shares with logic.
+  set net [[$block findBTerm "e_scan_out\[$chain\]"] getNet]
+  set tail ""
+  while {1} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set shared [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2}]
+    if {[string match SDFH* [[$driver getMaster] getName]] || ($tail ne "" && $shared)} {
+      break
+    }
+    set tail [$driver findITerm A]
+    set net [$tail getNet]
+  }
+
+  set scan_children {}
+  foreach flop $flops {
+    set node $flop
+    while {[set parent [clock_parent $node]] ne ""} {
+      set known [dict exists $scan_children $parent]
+      dict lappend scan_children $parent $node
+      if {$known} {
+        break
+      }
+      set node $parent
+    }
+    if {$parent eq ""} {
+      set root $node
+    }
+  }
+  set scan_position [[$first getInst] getLocation]
+  set scan_order {}
+  visit_branch $root
+
+  set previous $head
+  foreach flop $scan_order {
+    set iterm [$flop findITerm SI]
+    $iterm disconnect
+    $iterm connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  $tail disconnect
+  $tail connect $previous
+  utl::report "Scan chain $chain: [llength $scan_order] flops, hops within a leaf [shared_leaves $flops] before, [shared_leaves $scan_order] after"
+}
+
+# Buffers that fed only a scan input are left without loads.
+foreach buffer [lsort -unique $scan_buffers] {
+  set net [[$buffer findITerm Y] getNet]
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
@@ -100,13 +249,30 @@ report_clock_latency -clocks {clk ring_clk} > $reports/cts_latency_before_repair
 report_clock_skew > $reports/cts_skew.rpt
 write_summary $reports/cts_before_repair.txt
 
-# TIMING AND HOLD REPAIR
-# Hold keeps 20 ps in hand for the routed parasitics and for flat timing.
+# TIMING REPAIR
 source flow/scripts/free_test_controls.tcl
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 20
+
+# HOLD REPAIR
+# Flat timing reads hold inside a slice 4 to 6 ps worse than the slice alone.
+# On the previous build, 99 in 100 endpoints under 30 ps whose paths routing
+# left unchanged lost 4.3 ps or less from these estimates to extraction, so
+# the margin is 6 + 4.3, rounded to 10 ps. A few SRAM write data pins lost up
+# to 23 ps, which the repairs after global route and extraction must cover.
+# The HB delay cells stay barred elsewhere and are freed for this repair only,
+# where one cell does the work of several buffers.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 10
+set_dont_use $hold_cells
+detailed_placement
+
+# Legalizing the delay cells costs the bounded w_pos paths about 2 ps, so
+# setup is repaired once more on the legal placement.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement
 global_connect

@@ -25,14 +25,18 @@ write_summary $reports/global_route_before_repair.txt
 # REPAIR ON GLOBAL ROUTES
 # The first routed slice lost 6.6 ps of setup and 3.5 ps of hold from these
 # estimates to extraction, and about 100 pins crossed the slew limit, so
-# repair keeps margins on all three. Hold keeps 20 ps because flat timing
-# reads a slice's inner hold up to 6 ps worse than the slice alone.
+# repair keeps margins on all three. Hold keeps 10 ps, the 3.5 ps of
+# extraction and the 6 ps by which flat timing reads a slice's inner hold
+# worse than the slice alone. The HB delay cells are freed for hold only.
 global_route -start_incremental
 source flow/scripts/free_test_controls.tcl
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 15 -repair_tns 100
-repair_timing -hold -hold_margin 20
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 10
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
 estimate_parasitics -global_routing
