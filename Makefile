@@ -5,27 +5,47 @@ THREADS ?= 6
 SIGNOFF_OUT := build/signoff_ci
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci function four-state early floorplan-check model signoff clean
+.PHONY: ci ci-slice function function-slice function-cache four-state early floorplan-check \
+        ci-floorplan-check model signoff clean
 
 # CONTINUOUS INTEGRATION
-# CI stops at placement, so the top is built on views of the placed slice.
-ci:
-	$(MAKE) --no-print-directory function four-state ci-flow early floorplan-check SLICE_VIEW_STAGE=placed
+# CI places the slice alone. The top is judged early on its synthesized
+# netlist, against the views of the placed slice. Three lanes run side by
+# side on half of THREADS each: the function checks of each level, and the
+# slice's flow with the checks that share its database. The function checks
+# spend much of their time in builds and proofs on one core, so the lanes
+# overlap well.
+CI_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
-function:
+ci:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target function-slice function-cache ci-slice \
+	  THREADS=$(CI_THREADS) SLICE_THREADS=$(CI_THREADS) CACHE_THREADS=$(CI_THREADS)
+
+ci-slice: four-state ci-flow early ci-floorplan-check
+
+function: function-slice function-cache
+
+function-slice:
 	signoff run signoff/pdc_slice.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/pdc_slice
+
+function-cache:
 	signoff run signoff/pdc_cache.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/pdc_cache
 
 four-state:
 	tests/four_state/run.sh
 
-early: slice-place cache-place
+early: slice-place slice-placed-views cache-synth
 	signoff run signoff/pdc_slice.toml --early build/pdc_slice/3_2_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/pdc_slice.early
-	signoff run signoff/pdc_cache.toml --early build/pdc_cache/3_2_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/pdc_cache.early
+	signoff run signoff/pdc_cache.toml --early build/pdc_cache/synth/1_2_yosys.v -D slice_views=build/pdc_slice/placed_views \
+	  -j $(THREADS) --out $(SIGNOFF_OUT)/pdc_cache.early
 
 floorplan-check: slice-place cache-place
 	openroad -exit -no_init scripts/check_floorplan.tcl
 	tests/floorplan_check_fails.sh
+
+ci-floorplan-check: slice-place
+	CACHE_DB= openroad -exit -no_init scripts/check_floorplan.tcl
+	CACHE_DB= tests/floorplan_check_fails.sh
 
 # LEVELS
 include mk/pdc_slice.mk
@@ -40,7 +60,7 @@ signoff: slice-final slice-views cache-final cache-views
 	status=0; \
 	signoff run signoff/pdc_slice.toml -j $(THREADS) || status=1; \
 	signoff run signoff/pdc_cache.toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory checks checks-fail-tests || status=1; \
+	$(MAKE) --no-print-directory checks checks-fail-tests floorplan-check || status=1; \
 	exit $$status
 
 clean:

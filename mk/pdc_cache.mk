@@ -1,9 +1,12 @@
 FLOW_HOME ?= /opt/orfs/flow
-CACHE_THREADS := 6
+CACHE_THREADS ?= 6
 CACHE_BUILD := build/pdc_cache
 CACHE_SYNTH := $(CACHE_BUILD)/synth
 CACHE_LOGS := $(CACHE_BUILD)/logs
-CACHE_ABSTRACT := build/pdc_slice/abstract
+# The top is built on the final slice's views, or on those of the placed
+# slice with SLICE_VIEW_STAGE = placed.
+SLICE_VIEW_STAGE ?= final
+CACHE_ABSTRACT := build/pdc_slice/$(if $(filter placed,$(SLICE_VIEW_STAGE)),placed_views,abstract)
 CACHE_OPENROAD := openroad -no_init -threads $(CACHE_THREADS) -exit
 CACHE_ENV := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_ROOT=$(CURDIR) \
              TOP_BUILD=$(CURDIR)/$(CACHE_BUILD) SLICE_ABSTRACT=$(CURDIR)/$(CACHE_ABSTRACT)
@@ -146,7 +149,7 @@ CACHE_HANDOFF_VIEWS := $(CACHE_HANDOFF)/pdc_cache.lef $(CACHE_HANDOFF)/pdc_cache
 cache-views: $(CACHE_HANDOFF_VIEWS) $(CACHE_BUILD)/final.gds
 
 $(CACHE_BUILD)/views.hash: $(CACHE_BUILD)/final.odb $(CACHE_VIEWS) flow/scripts/cache_views.tcl \
-    constraints/pdc_cache.func.sdc FORCE
+    flow/scripts/view_constraints.tcl constraints/pdc_cache.func.sdc FORCE
 	$(call cache_stamp,$(filter-out FORCE,$^))
 
 $(CACHE_HANDOFF_VIEWS) &: $(CACHE_BUILD)/views.hash

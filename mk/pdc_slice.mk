@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-SLICE_THREADS := 6
+SLICE_THREADS ?= 6
 SLICE_BUILD := build/pdc_slice
 SLICE_SYNTH := $(SLICE_BUILD)/synth
 SLICE_LOGS := $(SLICE_BUILD)/logs
@@ -11,9 +11,13 @@ SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 SLICE_ABSTRACT := $(SLICE_BUILD)/abstract
 SLICE_HANDOFF := $(SLICE_BUILD)/handoff
-SLICE_VIEWS := $(SLICE_ABSTRACT)/pdc_slice.lef $(SLICE_ABSTRACT)/pdc_slice.slow.lib \
-               $(SLICE_ABSTRACT)/pdc_slice.typical.lib $(SLICE_ABSTRACT)/pdc_slice.fast.lib \
+SLICE_VIEWS := $(SLICE_ABSTRACT)/pdc_slice.lef \
+               $(foreach corner,slow typical fast,$(SLICE_ABSTRACT)/pdc_slice.$(corner).lib \
+                 $(SLICE_HANDOFF)/pdc_slice.$(corner).spef) \
                $(SLICE_HANDOFF)/pdc_slice.v $(SLICE_HANDOFF)/pdc_slice.sdc
+SLICE_PLACED := $(SLICE_BUILD)/placed_views
+SLICE_PLACED_VIEWS := $(SLICE_PLACED)/pdc_slice.lef \
+                      $(foreach corner,slow typical fast,$(SLICE_PLACED)/pdc_slice.$(corner).lib)
 SLICE_STAGE := flow/scripts/corners.tcl flow/scripts/summary.tcl flow/scripts/free_test_controls.tcl \
                constraints/pdc_slice.func.sdc
 
@@ -31,7 +35,7 @@ define slice_stamp
 endef
 
 .PHONY: slice-synth slice-floorplan slice-place slice-report slice-picture slice-cts slice-route \
-        slice-eco slice-final slice-views slice-route-picture ci-flow FORCE
+        slice-eco slice-final slice-views slice-placed-views slice-route-picture ci-flow FORCE
 
 slice-synth: $(SLICE_SYNTH)/1_2_yosys.v
 slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
@@ -43,6 +47,7 @@ slice-route: $(SLICE_BUILD)/5_2_route.odb
 slice-eco: $(SLICE_BUILD)/5_4_eco.odb
 slice-final: $(SLICE_BUILD)/final.gds
 slice-views: $(SLICE_VIEWS)
+slice-placed-views: $(SLICE_PLACED_VIEWS)
 slice-route-picture: $(SLICE_BUILD)/reports/route.png
 
 # SYNTHESIS
@@ -172,25 +177,8 @@ $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def $(SLICE_BUILD)/klayout.lyt
 	  || (tail -20 $(SLICE_LOGS)/6_gds.log; rm -f $@; exit 1)
 
 # HAND-OFF VIEWS
-# CI stops at placement, so it sets SLICE_VIEW_STAGE = placed and the top is
-# then built on views of the placed slice, with estimated parasitics.
-SLICE_VIEW_STAGE ?= final
-
-ifeq ($(SLICE_VIEW_STAGE),placed)
-$(SLICE_BUILD)/views.hash: $(SLICE_BUILD)/3_2_place.odb flow/scripts/slice_placed_views.tcl \
-    constraints/pdc_slice.func.sdc FORCE
-	$(slice_stamp)
-
-$(SLICE_VIEWS) &: $(SLICE_BUILD)/views.hash
-	@mkdir -p $(SLICE_LOGS) $(SLICE_ABSTRACT)
-	for corner in slow typical fast; do \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_ROOT=$(CURDIR) SLICE_ABSTRACT=$(CURDIR)/$(SLICE_ABSTRACT) \
-	  ABSTRACT_CORNER=$$corner SLICE_DB=$(CURDIR)/$(SLICE_BUILD)/3_2_place.odb \
-	    $(SLICE_OPENROAD) flow/scripts/slice_placed_views.tcl > $(SLICE_LOGS)/7_views_$$corner.log 2>&1 \
-	    || { tail -20 $(SLICE_LOGS)/7_views_$$corner.log; exit 1; }; \
-	done
-else
-$(SLICE_BUILD)/views.hash: $(SLICE_BUILD)/final.odb flow/scripts/views.tcl $(SLICE_STAGE) FORCE
+$(SLICE_BUILD)/views.hash: $(SLICE_BUILD)/final.odb flow/scripts/views.tcl \
+    flow/scripts/view_constraints.tcl $(SLICE_STAGE) FORCE
 	$(slice_stamp)
 
 $(SLICE_VIEWS) &: $(SLICE_BUILD)/views.hash
@@ -199,7 +187,23 @@ $(SLICE_VIEWS) &: $(SLICE_BUILD)/views.hash
 	  VIEW_CORNER=$$corner $(SLICE_OPENROAD) flow/scripts/views.tcl > $(SLICE_LOGS)/7_views_$$corner.log 2>&1 \
 	    || { tail -20 $(SLICE_LOGS)/7_views_$$corner.log; exit 1; }; \
 	done
-endif
+
+# VIEWS OF THE PLACED SLICE
+# CI judges the top early against these, and the top can be built on them
+# before the slice is routed (SLICE_VIEW_STAGE = placed). They have their
+# own folder, so that switching never rebuilds the final views or the top.
+$(SLICE_BUILD)/placed_views.hash: $(SLICE_BUILD)/3_2_place.odb flow/scripts/slice_placed_views.tcl \
+    flow/scripts/view_constraints.tcl constraints/pdc_slice.func.sdc FORCE
+	$(slice_stamp)
+
+$(SLICE_PLACED_VIEWS) &: $(SLICE_BUILD)/placed_views.hash
+	@mkdir -p $(SLICE_LOGS) $(SLICE_PLACED)
+	for corner in slow typical fast; do \
+	  PLATFORM_DIR=$(SLICE_PLATFORM) PROJECT_ROOT=$(CURDIR) SLICE_PLACED_VIEWS=$(CURDIR)/$(SLICE_PLACED) \
+	  VIEW_CORNER=$$corner SLICE_DB=$(CURDIR)/$(SLICE_BUILD)/3_2_place.odb \
+	    $(SLICE_OPENROAD) flow/scripts/slice_placed_views.tcl > $(SLICE_LOGS)/7_placed_views_$$corner.log 2>&1 \
+	    || { tail -20 $(SLICE_LOGS)/7_placed_views_$$corner.log; exit 1; }; \
+	done
 
 # ROUTED PICTURE
 $(SLICE_BUILD)/reports/route.png: $(SLICE_BUILD)/final.def flow/scripts/route_picture.py
@@ -207,5 +211,5 @@ $(SLICE_BUILD)/reports/route.png: $(SLICE_BUILD)/final.def flow/scripts/route_pi
 	  -r flow/scripts/route_picture.py
 
 # CI FLOW CHECK
-ci-flow:
-	scripts/ci_flow_check.sh
+ci-flow: $(SLICE_BUILD)/3_2_place.odb
+	SLICE_THREADS=$(SLICE_THREADS) scripts/ci_flow_check.sh

@@ -360,7 +360,13 @@ if {$slice ne ""} {
 }
 
 # TOP
-set cache [open_block top $cache_database]
+# CI places the slice alone and sets the top's database to an empty name.
+set cache ""
+if {$cache_database eq ""} {
+  puts "the top is not placed in this build and is not judged"
+} else {
+  set cache [open_block top $cache_database]
+}
 if {$cache ne ""} {
   check_keepout top $cache $cache_macro_halo_um
   check_orientations top $cache $cache_macro_orientations

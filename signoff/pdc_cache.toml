@@ -1,6 +1,9 @@
 include = "signoff/pdc_cache.limits.toml"
 design = "designs/pdc_cache.json"
 
+[vars]
+slice_views = "build/pdc_slice/abstract"
+
 [files]
 synth = "build/pdc_cache/synth/1_2_yosys.v"
 odb = "build/pdc_cache/final.odb"
@@ -28,9 +31,9 @@ model = ["models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "pdc_slice"
-lef = "build/pdc_slice/abstract/pdc_slice.lef"
+lef = "$slice_views/pdc_slice.lef"
 gds = "build/pdc_slice/final.gds"
-lib = { slow = "build/pdc_slice/abstract/pdc_slice.slow.lib", typical = "build/pdc_slice/abstract/pdc_slice.typical.lib", fast = "build/pdc_slice/abstract/pdc_slice.fast.lib" }
+lib = { slow = "$slice_views/pdc_slice.slow.lib", typical = "$slice_views/pdc_slice.typical.lib", fast = "$slice_views/pdc_slice.fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -5,6 +5,7 @@ set corner $::env(VIEW_CORNER)
 set tag [dict get {slow SS typical TT fast FF} $corner]
 set handoff $build_dir/handoff
 file mkdir $handoff
+source $::env(PROJECT_ROOT)/flow/scripts/view_constraints.tcl
 
 # LIBRARIES
 # One corner a session, because with several loaded the fast view takes the
@@ -23,24 +24,13 @@ read_liberty $platform_dir/lib/NLDM/fakeregfile_64x64.lib
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
 
-# CONSTRAINTS
-# The timing model would count the clock port's driving cell into every
-# arc, so the views are written from the constraints without it.
-set source [open $::env(PROJECT_ROOT)/constraints/pdc_cache.func.sdc]
-set constraints [open $handoff/pdc_cache.$corner.sdc w]
-foreach line [split [read $source] \n] {
-  if {![string match set_driving_cell* $line]} {
-    puts $constraints $line
-  }
-}
-close $source
-close $constraints
-
 # PARASITICS
 source $platform_dir/setRC.tcl
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $handoff/pdc_cache.$corner.spef
-read_sdc $handoff/pdc_cache.$corner.sdc
+
+# CONSTRAINTS
+read_view_sdc $::env(PROJECT_ROOT)/constraints/pdc_cache.func.sdc $handoff/pdc_cache.$corner.sdc
 read_spef $handoff/pdc_cache.$corner.spef
 
 # VIEWS

@@ -1,6 +1,7 @@
 set corner $::env(VIEW_CORNER)
 set corners [list $corner]
 source flow/scripts/corners.tcl
+source flow/scripts/view_constraints.tcl
 
 read_db build/pdc_slice/final.odb
 set ::clock_tree_built 1
@@ -8,24 +9,12 @@ set abstract build/pdc_slice/abstract
 set handoff build/pdc_slice/handoff
 file mkdir $abstract $handoff
 
-# CONSTRAINTS
-# The timing model would count the clock port's driving cell into every
-# arc, so the views are written from the constraints without it.
-set source [open constraints/pdc_slice.func.sdc]
-set constraints [open $abstract/pdc_slice.$corner.sdc w]
-foreach line [split [read $source] \n] {
-  if {![string match set_driving_cell* $line]} {
-    puts $constraints $line
-  }
-}
-close $source
-close $constraints
-
 # PARASITICS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $handoff/pdc_slice.$corner.spef
-read_spef $handoff/pdc_slice.$corner.spef
-read_sdc $abstract/pdc_slice.$corner.sdc
+
+# CONSTRAINTS
+read_view_sdc constraints/pdc_slice.func.sdc $abstract/pdc_slice.$corner.sdc
 read_spef $handoff/pdc_slice.$corner.spef
 
 # VIEWS
