@@ -33,10 +33,10 @@ read_verilog $netlist
 link_design pdc_slice
 
 # OUTLINE
-# The core is 1740 sites by 775 rows and stands one row clear of the north
+# The core is 1700 sites by 793 rows and stands one row clear of the north
 # and south edges, because rails on the die edge lose their vias.
-set width 93.960
-set height 209.790
+set width 91.800
+set height 214.650
 set row_height 0.270
 initialize_floorplan -site asap7sc7p5t \
   -die_area "0 0 $width $height" \
@@ -124,9 +124,12 @@ tapcell -distance 25 \
 # PINS
 # Lanes cross the slice straight, so each east pin takes the height of its
 # west partner. From the bottom: request lane B, request lane A, ring, scan
-# and controls, response lane A, response lane B. Pins sit on every third
-# M4 track with ten tracks between groups, centred on the middle band.
-set pin_pitch 0.144
+# and controls, response lane A, response lane B. Pins sit on every second
+# M4 track with thirty tracks between groups, centred on the middle band.
+# Only the band lets a net cross the macro columns, and on every third
+# track the lane B pins reached 50 um below it, beside the south macros,
+# where global route overflowed over the macros.
+set pin_pitch 0.096
 set pin_half 0.096
 set group_gap 1.440
 set track_offset 0.012

@@ -40,6 +40,17 @@ set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
 estimate_parasitics -global_routing
+
+# SLEW ON THE FINAL GLOBAL ROUTES
+# Hold cells are routed only by the incremental round above, and on the
+# previous build one lane bit behind such a cell took a 212 um detour there
+# that nothing timed again (518.6 ps of slew at sign-off). A second round
+# repairs slew and capacitance on the routes that detailed routing follows.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 write_summary $reports/global_route.txt
 write_db build/pdc_slice/5_1_global_route.odb
 
