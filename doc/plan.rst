@@ -589,11 +589,11 @@ synthesis and the first global route.
      - Size (um)
      - Contents
    * - slice
-     - 93.96 x 214.65
+     - 91.80 x 214.65
      - five macros in two rows, the lookup pipeline in a 38 um middle band,
-       stations in the west and east strips, utilization 51.8% placed
+       stations in the west and east strips, utilization 53.0% placed
    * - top die
-     - 509.76 x 218.97
+     - 501.12 x 218.97
      - top region of 85.32 um, four slices, five channels
    * - channel
      - 9.72 wide
@@ -604,6 +604,15 @@ because the 28 um band between the macro rows is the only horizontal path
 across the first macro column and 1,077 nets cross it. We made the slice
 taller and narrower to give the band 38 um and the macro ends a corridor of
 rows each. The review table lists this change.
+
+At RTL freeze that outline (93.96 x 214.65 um) started at 51.8%. To start
+at 53% we first took the height down to 775 rows (93.96 x 209.79 um), which
+left a 33 um band, and then kept the height and took 2.16 um off the east
+strip (91.80 x 214.65 um). Both overflowed global route. On every third M4
+track the lane pins spread 50 um beyond the band, beside the south macros,
+and lane B nets crossed the macros to reach their stations. With the pins
+on every second track the 91.80 um outline routed globally with no
+overflow (run slice_outline).
 
 RTL freeze
 ~~~~~~~~~~
@@ -619,20 +628,152 @@ named in its commit. The outline is fixed with it.
      - Die box (um)
      - Core box (um)
    * - ``pdc_slice``
-     - (0, 0) to (93.96, 214.65)
-     - (0, 0.27) to (93.96, 214.38)
+     - (0, 0) to (91.80, 214.65)
+     - (0, 0.27) to (91.80, 214.38)
    * - ``pdc_cache``
-     - (0, 0) to (509.76, 218.97)
-     - (0, 2.16) to (509.76, 216.81)
+     - (0, 0) to (501.12, 218.97)
+     - (0, 2.16) to (501.12, 216.81)
 
-The slice starts at 51.8% utilization with its macros after placement
-(51.3% on the floorplan), within 2 points of the 53% target. The outline
-for exactly 53% would have a core of about 19,470 um2, 3% less than the
-20,117 um2 of this one. We keep this outline because the first one, of
-about the size that 53% gives, overflowed global route, and this is the
-smallest that has routed. The slices stand on a 103.68 um pitch from
-x = 95.04 um, with 9.72 um channels.
+The slice starts at 53.0% utilization with its macros after placement, and
+the floorplan check holds it to half a point of the 53% target. The slice
+die is 19,705 um2 and the top die 109,730 um2. The slices stand on a
+101.52 um pitch from x = 95.04 um, with 9.72 um channels.
 
 Slices route M1 to M5 and take their supply on M5 straps. The top routes to
 M7 and uses M6 and M7 over the slices for clocks, resets and the returns of
 the ring and scan from slice 3. M8 and M9 carry the supply over the whole die.
+
+Power grid
+----------
+
+The chip's bumps land on the top's M9 straps. M8 straps under them run
+across the whole die, and via stacks join every crossing of an M8 strap
+with a slice's M5 strap of the same net. Inside the slice the M5 straps
+feed the M2 and M1 rails. The specification allows a static drop of 3% of
+the supply on each rail, 2.0% at the top and 1.0% in the slice, which at
+the typical corner (0.70 V) is 14.0 mV and 7.0 mV.
+
+Supply current
+~~~~~~~~~~~~~~
+
+Sign-off takes the power of the final netlist on the workload at TT. The
+last full run read 136.2 mW for the block, of which each slice drew
+28.5 mW. Each rail therefore carries 194.6 mA, 40.7 mA into each slice and
+31.9 mA for the top's own cells and SRAMs. These figures rest on the
+specification's SRAM power and are estimates.
+
+The top's analysis treats a slice as one load tied to all of its supply
+pins, and its current enters every M5 strap at the strap's middle. A slice
+thus draws its 40.7 mA along one line across its width, 2.26 mA on each of
+its 18 VDD straps and as much on VSS. We lay the grid out for that line.
+The real load is spread over the slice and sees a lower drop.
+
+Chip grid
+~~~~~~~~~
+
+The chip lands 16 um bump pads on the block's M9 straps. Each rail has a
+bump every 51.84 um in x and in y, half the slice pitch, and VDD and VSS
+alternate along each row, 25.92 um apart. One row runs on the slices'
+middle line, and the two VDD bumps of every slice stand symmetric about its
+middle. The integration notes give the positions. Sign-off feeds each rail
+only under these pads, at three points a pad on the M9 straps of that rail.
+
+The first build was fed at the die's north and south edges only. Each M9
+VDD strap then carried about 4 mA over 109 um at 0.25 ohm/um, which alone
+gives 28 mV (4%), and the last full run read 9.6% on VDD and 9.3% on VSS.
+
+Straps and joins
+~~~~~~~~~~~~~~~~
+
+Sign-off takes 0.4 ohm a square on M8 and M9 and 0.463 on M5, 11.8 ohm a
+cut on V5 and 8.2 on V6 and V7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Resistance
+   * - M9
+     - 1.6 um, a VDD and a VSS strap every 5.76 um (nine pairs to a bump
+       pitch), VSS 2.88 um east of VDD
+     - 0.25 ohm/um a strap, 1.44 ohm a square as a mesh
+   * - M8
+     - 1.6 um, a pair every 5.76 um, 0.4 um apart, one pair straddling
+       the slices' middle line
+     - 0.25 ohm/um a strap, 1.44 ohm a square as a mesh
+   * - joins M8 to M5
+     - three stacks of 6 x 2 cuts at every crossing, 36 cuts a layer
+     - 0.78 ohm a crossing
+   * - slice M5
+     - 0.12 um, a pair every 5.4 um
+     - 3.86 ohm/um a strap
+
+The M9 pitch puts every bump on the middle of an M9 strap of its own rail.
+The M8 pair on the middle line leaves 0.2 um on each side of it, so the
+nearest cuts of each join stand 0.23 um from the middle of its M5 strap.
+pdngen's own stack for this crossing has an M6 pad as tall as the M8 strap,
+which breaks the deck's 640 nm limit on M6 (M6.W.2), and an M7 pad that
+leaves the end cuts of V7 unenclosed (V7.M7.EN.1). Our stacks use M6 and M7
+pads of 0.132 x 0.444 um that enclose every cut by 11 nm, three to a
+crossing, with the outer ones flush with the edges of the M8 strap.
+
+Shares
+~~~~~~
+
+The worst point of each rail is a slice's middle line, over the 2.26 mA of
+one M5 strap. The local shares follow from the resistances above, and the
+mesh share is what the sign-off run leaves after them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Path
+     - Drop (mV)
+   * - top, mesh
+     - from the bump pads through M9 and M8 to the middle M8 strap
+     - 4.2
+   * - top, middle M8 strap
+     - 2.88 um between M9 straps, half a strap's current each way
+     - 0.8
+   * - top, join
+     - 0.78 ohm at 2.26 mA
+     - 1.8
+   * - top, M5 to the middle
+     - 0.23 um of M5, 0.88 ohm at 2.26 mA
+     - 2.0
+   * - top, total
+     - sign-off ir, run top_grid
+     - 8.75 (1.25%)
+   * - slice, M5 between joins
+     - 5.76 um between joins, 10.8 uA/um
+     - 0.2
+   * - slice, own grid
+     - M5 to the cells, slice sign-off run
+     - 2.4 (0.34%) on VDD, 3.1 (0.45%) on VSS
+   * - block
+     - sum
+     - 12.1 (1.7%) against 21.0 (3%)
+
+The table is for VSS, the worse rail. The mesh share is the sign-off figure
+less the three local shares. The top's figures come from run top_grid, a
+sign-off ir run on the last routed top with its grid rebuilt by this script,
+at the last full run's power and on the outline before the slice was made
+shorter. The slice's figures come from its own last full sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top grid
+     - Fed at
+     - VDD
+     - VSS
+   * - M8 and M9 every 10.8 um, pdngen's joins
+     - 94 M9 pin shapes at the north and south edges
+     - 9.61% (67.3 mV)
+     - 9.31% (65.2 mV)
+   * - this grid
+     - the bump pads
+     - 1.18% (8.27 mV)
+     - 1.25% (8.75 mV)

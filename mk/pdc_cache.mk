@@ -28,7 +28,7 @@ define cache_stamp
 endef
 
 .PHONY: cache-synth cache-floorplan cache-place cache-picture cache-cts cache-route cache-final \
-        cache-route-picture abstract FORCE
+        cache-route-picture cache-power-sources abstract FORCE
 
 cache-synth: $(CACHE_SYNTH)/1_2_yosys.v
 cache-floorplan: $(CACHE_BUILD)/2_2_pdn.odb
@@ -39,6 +39,11 @@ cache-route: $(CACHE_BUILD)/final.odb
 cache-final: $(CACHE_BUILD)/final.gds
 cache-route-picture: $(CACHE_BUILD)/reports/route.png
 abstract: slice-views
+
+# Sign-off reads the bump feed points from a committed copy, which its
+# rebuilt check holds equal to the one that the grid stage writes.
+cache-power-sources: $(CACHE_BUILD)/2_2_pdn.odb
+	cp $(CACHE_BUILD)/reports/power_sources.toml signoff/pdc_cache.power.toml
 
 # SYNTHESIS
 $(CACHE_BUILD)/synth.hash: $(CACHE_RTL) flow/pdc_cache/config.mk mk/pdc_cache.mk \

@@ -1,4 +1,4 @@
-include = "signoff/pdc_cache.limits.toml"
+include = ["signoff/pdc_cache.limits.toml", "signoff/pdc_cache.power.toml"]
 design = "designs/pdc_cache.json"
 
 [vars]
@@ -73,3 +73,8 @@ reason = "held in ring-domain flops while the request is high, used only after t
 scheme = "qualified"
 from = ["u_ring.u_node.hold_data", "u_ring.u_node.hold_error"]
 reason = "held in clk-domain flops while the acknowledge is high, taken only after the synchronized acknowledge"
+
+# The bump feed points are generated with the top's grid.
+[[rebuilt]]
+committed = "signoff/pdc_cache.power.toml"
+built = "build/pdc_cache/reports/power_sources.toml"
