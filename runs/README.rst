@@ -110,3 +110,39 @@ and FF loaded together, and the routed row uses extracted parasitics.
      - 0
      - 0
      - 2,886
+   * - slice_outline_53, 775 rows
+     - slice, 93.96 x 209.79
+     - global route (stopped)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not converging
+     - not run
+     - not recorded
+   * - slice_outline_53, narrower
+     - slice, 91.80 x 214.65
+     - global route (failed)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 466
+     - not run
+     - not recorded
+   * - slice_outline_53, pins on every second track
+     - slice, 91.80 x 214.65
+     - global route, repaired
+     - +13.1
+     - 0
+     - +10.0 (FF)
+     - 0
+     - not run
+     - not recorded
+   * - slice_hold, tree step
+     - slice, 93.96 x 209.79
+     - clock tree and repair
+     - +0.6
+     - 0
+     - +10.0 (FF), 318 hold cells
+     - not run
+     - not run
+     - 3,500
