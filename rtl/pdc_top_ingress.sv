@@ -116,8 +116,6 @@ module pdc_top_ingress
 
   always_comb begin
     resolved = '0;
-    resolved.valid = 1'b1;
-    resolved.port = PORT;
     resolved.local_id = lookup_q.local_id;
     resolved.key_tag = {lookup_q.fabric_address, lookup_q.pdc_id[15:10]};
     resolved.psn = lookup_q.psn;
@@ -139,7 +137,14 @@ module pdc_top_ingress
       request_q <= resolved;
   end
 
+  // The valid and port bits are constants and are set after the register.
+  // Held in it, they would be unreset flops that synthesis removes.
+  always_comb begin
+    request = request_q;
+    request.valid = 1'b1;
+    request.port = PORT;
+  end
+
   assign request_valid = request_valid_q;
-  assign request = request_q;
 
 endmodule

@@ -110,8 +110,14 @@ module pdc_top_steer
     end
   end
 
+  // Lane B carries transmit requests and reclaim commands, both of port 1,
+  // so its port bit is taken from the valid bit instead of a second flop.
+  always_comb begin
+    lane_b = lane_b_q;
+    lane_b.port = lane_b_q.valid;
+  end
+
   assign lane_a = lane_a_q;
-  assign lane_b = lane_b_q;
 
   // CREDITS AND CLOSE TRACKING
   // One bit per queue entry marks a close. The bits retire in order, because

@@ -146,3 +146,12 @@ and FF loaded together, and the routed row uses extracted parasitics.
      - not run
      - not run
      - 3,500
+   * - top_scan_order
+     - top, 509.76 x 218.97
+     - clock tree
+     - -0.1
+     - -0.1
+     - +10.0 (FF)
+     - not routed
+     - not run
+     - 2,860

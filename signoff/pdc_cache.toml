@@ -37,9 +37,9 @@ lib = { slow = "$slice_views/pdc_slice.slow.lib", typical = "$slice_views/pdc_sl
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flops replace the functional flops and the chains are stitched after placement"
+reason = "scan flops replace the functional flops after synthesis, and the top's flops are stitched after placement between the return from the last slice and scan_out"
 
 [[crossing]]
 scheme = "reset"

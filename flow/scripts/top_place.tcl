@@ -73,10 +73,12 @@ foreach inst [$block getInsts] {
 }
 
 # SCAN CHAINS
-# The top's flops form the head of each chain, from scan_in to the west scan
-# input of the first slice. Chains 0 to 6 take the clk flops in seven bands
-# from north to south and chain 7 takes the ring_clk flops. Within a band the
-# chain snakes through 5 um columns from west to east, towards the slice.
+# The top's flops form the tail of each chain, from the return of the last
+# slice to scan_out, so that scan_in still reaches the first slice as the RTL
+# connects it. Chains 0 to 6 take the clk flops in seven bands from north to
+# south and chain 7 takes the ring_clk flops. Within a band the chain snakes
+# through 5 um columns from east to west, from the return repeater in the
+# first channel towards the ports.
 proc clock_source {iterm} {
   while {1} {
     set net [$iterm getNet]
@@ -137,14 +139,26 @@ set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * [llength $core_flops] / $core_chains}]
   set last [expr {($chain + 1) * [llength $core_flops] / $core_chains - 1}]
-  lappend chains [snake_order [lrange $core_flops $first $last] 5.0]
+  lappend chains [lreverse [snake_order [lrange $core_flops $first $last] 5.0]]
 }
-lappend chains [snake_order $ring_flops 5.0]
+lappend chains [lreverse [snake_order $ring_flops 5.0]]
 
+# The port moves to the net of the last flop's output, and its old net is
+# left without terminals and removed.
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
-  set slice_input [$block findITerm "u_slice0/w_scan_in\[$chain\]"]
-  set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  $slice_input disconnect
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set port_net [$port getNet]
+  set return_driver ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} { set return_driver $iterm }
+  }
+  if {$return_driver eq "" || [llength [$port_net getITerms]] != 1} {
+    error "scan_out\[$chain\] is not driven by the scan return alone"
+  }
+  $return_driver disconnect
+  set previous_net [odb::dbNet_create $block scan_return$chain]
+  $return_driver connect $previous_net
+
   foreach inst [lindex $chains $chain] {
     [$inst findITerm SI] connect $previous_net
     set output [$inst findITerm QN]
@@ -154,7 +168,9 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
       $output connect $previous_net
     }
   }
-  $slice_input connect $previous_net
+  $port disconnect
+  $port connect $previous_net
+  odb::dbNet_destroy $port_net
   puts "scan chain $chain: [llength [lindex $chains $chain]] top flops"
 }
 
