@@ -164,8 +164,8 @@ describe, and the master sends it again.
 Scan
 ----
 
-Eight chains run from ``scan_in[n]`` to ``scan_out[n]`` through the top and
-the four slices. Chains 0 to 6 hold ``clk`` flops and chain 7 holds
+Eight chains run from ``scan_in[n]`` through the four slices in order and
+then through the top's flops to ``scan_out[n]``. Chains 0 to 6 hold ``clk`` flops and chain 7 holds
 ``ring_clk`` flops. In the shift mode both clocks run at 10 ns, with
 ``scan_en`` and ``test_mode`` at 1. The lengths below are counted by the
 placement steps of the top_route run (top) and the slice_rebuild run

@@ -533,8 +533,10 @@ have taken effect.
 Scan
 ----
 
-Eight chains run through the top and all four slices in order, from
-``scan_in`` to ``scan_out``: chains 0 to 6 hold ``clk`` registers and chain 7
+Eight chains run from ``scan_in`` through all four slices in order and
+then through the top's own flops to ``scan_out``, so the RTL's connection
+of ``scan_in`` to slice 0 stands and only ``scan_out`` is rewired after
+placement. Chains 0 to 6 hold ``clk`` registers and chain 7
 holds ``ring_clk`` registers. Chains of one clock are balanced within 5%.
 Synchronizer flops are not in any chain. In test mode the macros are not
 enabled, so capture cycles write no memory.
