@@ -76,10 +76,13 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` at both
-levels, the four-state simulation, the slice's flow through global
-placement with its constraint checks, `signoff run --early` at both levels
-and the floorplan check. Other targets:
+It runs three lanes side by side, each on half of `THREADS`: `signoff run
+--only lock,design,bench,mutants,coverage` at the slice, the same at the
+top, and the slice's flow through global placement with its constraint
+checks, the four-state simulation, `signoff run --early` on the placed
+slice and on the top's synthesized netlist (against the placed slice's
+views), and the floorplan check of the slice. `make signoff` runs the
+floorplan check on both levels. Other targets:
 
 | Target | Does |
 |---|---|
@@ -88,6 +91,9 @@ and the floorplan check. Other targets:
 | `make slice-final`, `make slice-views` | the slice's GDS, and its LEF, Liberty, netlist, SPEF and SDC |
 | `make cache-final`, `make cache-views` | the routed top with the slices' GDS merged, and its LEF, Liberty, netlist, SPEF and SDC |
 | `make checks` | scan shift simulation, flat timing and the own targets |
+| `make slice-placed-views` | LEF and Liberty of the placed slice, for CI's early check of the top |
+| `make bus-layers` | the routed layer of every bus stretch and the pin table, written to doc/bus_layers.rst |
+| `make cache-power-sources` | copies the bump feed points that the top's grid stage writes to signoff/pdc_cache.power.toml |
 | `make model` | both Murphi models, outside CI |
 | `make signoff` | every level from a clean checkout to GDS with its views, then `signoff` and the project's own checks |
 
@@ -98,12 +104,13 @@ committed. The slice's ECO rounds need about 14 GB each.
 
 The RTL is frozen from the commit that adds this section. An RTL change
 from here on needs a reason from a report, a review or a failing test,
-named in its commit. The outline is fixed with it, and the specification's
-Floorplan section gives the die and core boxes of both levels: the slice is
-93.96 x 214.65 um and the top 509.76 x 218.97 um. The slice starts at 51.8%
-utilization against the 53% target. An outline for exactly 53% would be
-3% smaller, about the size of the first outline, which overflowed global
-route, so this one stands.
+named in its commit. One such change followed: the top's sign-off `rtl`
+report found three request flops with constant contents and a lane B flop
+that always equals another, and the top's RTL no longer holds them. The
+outline is fixed with the freeze, and the specification's Floorplan section
+gives the die and core boxes of both levels. To start the slice at the
+specification's 53% it was narrowed after the freeze to 91.80 x 214.65 um
+(53.0% placed), and the top to 501.12 x 218.97 um (runs/slice_outline_53.rst).
 
 ## Open items
 
