@@ -27,7 +27,7 @@ define cache_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: cache-synth cache-floorplan cache-place cache-picture cache-cts cache-route cache-final \
+.PHONY: cache-synth cache-floorplan cache-place cache-picture cache-cts cache-route cache-eco cache-final \
         cache-route-picture cache-power-sources abstract FORCE
 
 cache-synth: $(CACHE_SYNTH)/1_2_yosys.v
@@ -35,7 +35,8 @@ cache-floorplan: $(CACHE_BUILD)/2_2_pdn.odb
 cache-place: $(CACHE_BUILD)/3_2_place.odb
 cache-picture: $(CACHE_BUILD)/reports/place.png
 cache-cts: $(CACHE_BUILD)/4_cts.odb
-cache-route: $(CACHE_BUILD)/final.odb
+cache-route: $(CACHE_BUILD)/5_2_route.odb
+cache-eco: $(CACHE_BUILD)/5_4_eco.odb
 cache-final: $(CACHE_BUILD)/final.gds
 cache-route-picture: $(CACHE_BUILD)/reports/route.png
 abstract: slice-views
@@ -102,15 +103,50 @@ $(CACHE_BUILD)/4_cts.odb: $(CACHE_BUILD)/cts.hash
 	  || { tail -20 $(CACHE_LOGS)/4_cts.log; exit 1; }
 	cat $(CACHE_BUILD)/reports/cts_summary.txt
 
-# GLOBAL AND DETAILED ROUTE, FILL
+# GLOBAL AND DETAILED ROUTE
 $(CACHE_BUILD)/route.hash: $(CACHE_BUILD)/4_cts.odb flow/scripts/top_setup.tcl \
     flow/scripts/top_route.tcl flow/scripts/top_report.tcl constraints/pdc_cache.func.sdc FORCE
 	$(call cache_stamp,$(filter-out FORCE,$^))
 
-$(CACHE_BUILD)/final.odb $(CACHE_BUILD)/final.def &: $(CACHE_BUILD)/route.hash
+$(CACHE_BUILD)/5_2_route.odb: $(CACHE_BUILD)/route.hash
 	@mkdir -p $(CACHE_LOGS)
 	$(CACHE_ENV) $(CACHE_OPENROAD) flow/scripts/top_route.tcl > $(CACHE_LOGS)/5_route.log 2>&1 \
 	  || { tail -20 $(CACHE_LOGS)/5_route.log; exit 1; }
+
+# TIMING ECO
+# Two rounds repair what extraction shows missing on the routed database,
+# as for the slice. A round passes the database on unchanged when nothing
+# misses.
+CACHE_ECO_SCRIPTS := flow/scripts/top_setup.tcl flow/scripts/top_eco.tcl flow/scripts/top_report.tcl \
+                     constraints/pdc_cache.func.sdc
+
+$(CACHE_BUILD)/eco.hash: $(CACHE_BUILD)/5_2_route.odb $(CACHE_VIEWS) $(CACHE_ECO_SCRIPTS) FORCE
+	$(call cache_stamp,$(filter-out FORCE,$^))
+
+$(CACHE_BUILD)/5_3_eco.odb: $(CACHE_BUILD)/eco.hash
+	@mkdir -p $(CACHE_LOGS)
+	ECO_ROUND=1 ECO_INPUT=$(CURDIR)/$(CACHE_BUILD)/5_2_route.odb ECO_OUTPUT=$(CURDIR)/$@ \
+	  $(CACHE_ENV) $(CACHE_OPENROAD) flow/scripts/top_eco.tcl > $(CACHE_LOGS)/5_3_eco.log 2>&1 \
+	  || { tail -20 $(CACHE_LOGS)/5_3_eco.log; exit 1; }
+
+$(CACHE_BUILD)/eco_2.hash: $(CACHE_BUILD)/5_3_eco.odb $(CACHE_VIEWS) $(CACHE_ECO_SCRIPTS) FORCE
+	$(call cache_stamp,$(filter-out FORCE,$^))
+
+$(CACHE_BUILD)/5_4_eco.odb: $(CACHE_BUILD)/eco_2.hash
+	@mkdir -p $(CACHE_LOGS)
+	ECO_ROUND=2 ECO_INPUT=$(CURDIR)/$(CACHE_BUILD)/5_3_eco.odb ECO_OUTPUT=$(CURDIR)/$@ \
+	  $(CACHE_ENV) $(CACHE_OPENROAD) flow/scripts/top_eco.tcl > $(CACHE_LOGS)/5_4_eco.log 2>&1 \
+	  || { tail -20 $(CACHE_LOGS)/5_4_eco.log; exit 1; }
+
+# FILL, FINAL DATABASE AND REPORTS
+$(CACHE_BUILD)/finish.hash: $(CACHE_BUILD)/5_4_eco.odb flow/scripts/top_setup.tcl flow/scripts/top_finish.tcl \
+    flow/scripts/top_report.tcl constraints/pdc_cache.func.sdc FORCE
+	$(call cache_stamp,$(filter-out FORCE,$^))
+
+$(CACHE_BUILD)/final.odb $(CACHE_BUILD)/final.def &: $(CACHE_BUILD)/finish.hash
+	@mkdir -p $(CACHE_LOGS)
+	$(CACHE_ENV) $(CACHE_OPENROAD) flow/scripts/top_finish.tcl > $(CACHE_LOGS)/6_finish.log 2>&1 \
+	  || { tail -20 $(CACHE_LOGS)/6_finish.log; exit 1; }
 	cat $(CACHE_BUILD)/reports/final_summary.txt
 
 # GDS

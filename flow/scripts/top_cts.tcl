@@ -40,11 +40,91 @@ foreach clock {clk ring_clk} {
   }
 }
 
+proc clock_buffer {cell net loads x y name} {
+  set net_option {}
+  if {[llength $loads] > 1} {
+    set net_option [list -net $net]
+  }
+  set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell {*}$net_option -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net]]
+  # insert_buffer appends a number to the names it is given. Yosys cannot
+  # read a cell and a net of one name.
+  $inst rename $name
+  [[$inst findITerm Y] getNet] rename ${name}_net
+  return $inst
+}
+
+# RING CLOCK LEAVES
+# The tree builder clusters sinks only on a net with more than 150 of them.
+# The top has 135 ring_clk sinks, so it hung them straight on its H-tree
+# points, up to 84 um from their leaf buffer, and the far pins read 114 ps of
+# slew at TT after routing against 60 ps. The ring's leaves are therefore
+# built here: sinks are grouped by place, each group gets a leaf buffer at its
+# centre, and one root buffer beside the clock port drives them all. A root
+# out among the leaves left the port driving a long wire, and the slice
+# branches then came out 60 ps later.
+set ring_leaf_size 12
+set ring_leaf_reach [ord::microns_to_dbu 20.0]
+set ring_sinks {}
+foreach iterm [[$block findNet ring_clk] getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  lassign [$iterm getAvgXY] found x y
+  lappend ring_sinks [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
+}
+
+proc centre {points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    lassign $point name x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+# Each group starts from the sink furthest from the centre of those left and
+# takes its nearest neighbours.
+set ring_leaves {}
+set leaf_count 0
+while {[llength $ring_sinks] > 0} {
+  lassign [centre $ring_sinks] centre_x centre_y
+  set seed [lindex [lsort -decreasing -command [list apply {{cx cy a b} {
+    expr {(abs([lindex $a 1] - $cx) + abs([lindex $a 2] - $cy)) - (abs([lindex $b 1] - $cx) + abs([lindex $b 2] - $cy))}
+  }} $centre_x $centre_y] $ring_sinks] 0]
+  lassign $seed seed_name seed_x seed_y
+  set by_distance {}
+  foreach sink $ring_sinks {
+    lassign $sink name x y
+    lappend by_distance [list [expr {abs($x - $seed_x) + abs($y - $seed_y)}] $sink]
+  }
+  set group {}
+  set rest {}
+  foreach entry [lsort -integer -index 0 $by_distance] {
+    lassign $entry distance sink
+    if {[llength $group] < $ring_leaf_size && $distance <= $ring_leaf_reach} {
+      lappend group $sink
+    } else {
+      lappend rest $sink
+    }
+  }
+  set ring_sinks $rest
+  lassign [centre $group] leaf_x leaf_y
+  set loads [lmap sink $group {lindex $sink 0}]
+  set name clkbuf_ring_leaf_$leaf_count
+  clock_buffer BUFx12f_ASAP7_75t_L ring_clk $loads $leaf_x $leaf_y $name
+  lappend ring_leaves $name/A
+  incr leaf_count
+}
+set port_y [[[$block findBTerm ring_clk] getBBox] yCenter]
+clock_buffer BUFx16f_ASAP7_75t_L ring_clk $ring_leaves [ord::microns_to_dbu 2.0] $port_y clkbuf_ring_root
+utl::report "ring_clk: $leaf_count leaf buffers"
+
 # REGISTER TREES
 # With BUFx4 and BUFx8 allowed, leaves of the ring_clk tree reached 72 ps of
 # slew at TT after routing, against 60 ps, so the tree uses BUFx12f alone.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx12f_ASAP7_75t_L} \
+  -buf_list {BUFx12f_ASAP7_75t_L} -clk_nets clk \
   -sink_clustering_enable -repair_clock_nets
 set cts_roots {}
 foreach clock {clk ring_clk} {
@@ -135,20 +215,6 @@ proc place_in_channel {inst x y} {
     }
   }
   error "no free channel site for [$inst getName]"
-}
-
-proc clock_buffer {cell net loads x y name} {
-  set net_option {}
-  if {[llength $loads] > 1} {
-    set net_option [list -net $net]
-  }
-  set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell {*}$net_option -load_pins $loads \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net]]
-  # insert_buffer appends a number to the names it is given. Yosys cannot
-  # read a cell and a net of one name.
-  $inst rename $name
-  [[$inst findITerm Y] getNet] rename ${name}_net
-  return $inst
 }
 
 # SLICE BRANCHES

@@ -30,6 +30,15 @@ foreach clock {clk ring_clk} {
   }
 }
 
+# Sign-off holds clock pins to 60 ps at TT, which these corners bracket.
+foreach clock {clk ring_clk} {
+  set worst_slew 0.0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+  }
+  puts $summary "${clock}_pin_slew_max_ps [format %.1f $worst_slew]"
+}
+
 set cells 0
 set slvt_cells 0
 set clock_buffers 0

@@ -38,29 +38,3 @@ write_db $build_dir/5_2_route.odb
 # The technology LEF of the kit states no antenna rules, so no diode is
 # inserted. The check runs to show that nothing is reported.
 check_antennas -report_file $reports/route_antenna.rpt
-
-# FILL
-# Only fillers without metal above the rails go in after routing.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
-  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
-
-# The database and DEF are written before extraction, which drops the
-# router's patches.
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-
-# REPORTS
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set stage final
-source [file join [file dirname [info script]] top_report.tcl]
-set drc_count 0
-if {[file exists $reports/route_drc.rpt]} {
-  set stream [open $reports/route_drc.rpt]
-  set drc_count [regexp -all -line {^\s*violation type} [read $stream]]
-  close $stream
-}
-set summary [open $reports/final_summary.txt a]
-puts $summary "router_violations $drc_count"
-close $summary

@@ -1,0 +1,154 @@
+set ::clock_tree_built 1
+set round $::env(ECO_ROUND)
+set stage_input $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+set build_dir $::env(TOP_BUILD)
+set platform_dir $::env(PLATFORM_DIR)
+
+# EXTRACTED PARASITICS
+# Extraction rewrites the wires of the session that runs it, and the
+# detailed router then reads them back as violations. The routed database is
+# therefore extracted in a session of its own.
+set spef $build_dir/eco_${round}_before.spef
+exec openroad -no_init -threads [ord::thread_count] -exit << "
+  read_db $stage_input
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+" >@ stdout 2>@ stderr
+
+source [file join [file dirname [info script]] top_setup.tcl]
+set_propagated_clock [all_clocks]
+set corners {slow fast}
+
+# The port budgets count from the mean register arrival, so the constraints
+# are read again once the wires are known.
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+read_sdc $::env(PROJECT_ROOT)/constraints/pdc_cache.func.sdc
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+
+set stage eco_${round}_before
+source [file join [file dirname [info script]] top_report.tcl]
+
+# Repair runs in the functional mode, as sign-off times it. With the scan
+# controls free, the scan enable paths read 115 ps short of setup and
+# repair_timing crashed on them. Hold on the scan inputs is timed in either
+# mode.
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set slew_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+utl::report [format "ECO round %s start: setup %.1f ps, hold %.1f ps, %d slew and capacitance misses" \
+  $round $setup_slack $hold_slack $slew_misses]
+
+# HOLD MARGIN
+# Repair keeps the route stage's 10 ps. The router's first pass over the
+# whole top took 24 minutes on 3 threads for 46 hold buffers, so a round
+# passes the database on once hold is 1 ps clear. On the first routed top
+# this flow read hold 0.2 ps better than sign-off at SS and at FF.
+set hold_margin 10
+set hold_pass 1
+
+if {$setup_slack >= 0 && $hold_slack >= $hold_pass && $slew_misses == 0} {
+  utl::report "ECO round $round: nothing to repair"
+  file delete $reports/eco_${round}_drc.rpt
+  write_db $eco_output
+  exit
+}
+
+# SNAPSHOT
+# Each net's pins and their cells' places, to find the nets that the repair
+# touches.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:[[$inst getMaster] getName]
+  }
+  return [lsort $pins]
+}
+set before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set before [$net getName] [net_signature $net]
+}
+set old_insts {}
+foreach inst [$block getInsts] {
+  dict set old_insts [$inst getName] [[$inst getMaster] getName]
+}
+
+# REPAIR
+remove_fillers
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+if {$slew_misses > 0} {
+  repair_design -slew_margin 20 -cap_margin 20
+}
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin 5
+}
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin
+}
+
+# PLACEMENT OF NEW CELLS
+# Unchanged cells are locked, so that only new and resized cells move. The
+# channel repeaters are released like the rest and fixed again afterwards.
+set channel_cells [[$block findGroup channels] getInsts]
+foreach inst $channel_cells {
+  $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_insts $name] && [dict get $old_insts $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement -max_displacement {80 80}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst $channel_cells {
+  $inst setPlacementStatus FIRM
+}
+check_placement -verbose
+
+# ROUTES OF THE TOUCHED NETS
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+}
+utl::report "ECO round $round: $touched nets to route again"
+global_route -end_incremental -congestion_report_file $reports/eco_${round}_congestion.rpt
+file delete $reports/eco_${round}_drc.rpt
+detailed_route -output_drc $reports/eco_${round}_drc.rpt -verbose 1
+
+# The database is written ahead of extraction, which rewrites its wires.
+write_db $eco_output
+
+# RESULT
+set spef $build_dir/eco_${round}_after.spef
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+set stage eco_${round}_after
+source [file join [file dirname [info script]] top_report.tcl]
+utl::report [format "ECO round %s end: setup %.1f ps, hold %.1f ps" $round \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
