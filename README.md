@@ -89,6 +89,7 @@ floorplan check on both levels. Other targets:
 | `make slice-place`, `make cache-place` | a level through placement, each stage redone when its inputs change |
 | `make slice-route`, `make slice-eco` | the routed slice, then two timing ECO rounds on the routed database |
 | `make slice-final`, `make slice-views` | the slice's GDS, and its LEF, Liberty, netlist, SPEF and SDC |
+| `make cache-route`, `make cache-eco` | the routed top, then two timing ECO rounds on the routed database |
 | `make cache-final`, `make cache-views` | the routed top with the slices' GDS merged, and its LEF, Liberty, netlist, SPEF and SDC |
 | `make checks` | scan shift simulation, flat timing and the own targets |
 | `make slice-placed-views` | LEF and Liberty of the placed slice, for CI's early check of the top |
