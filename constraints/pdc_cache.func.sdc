@@ -29,7 +29,13 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_2048x39 */fa
 source /opt/signoff/sdc.tcl
 
 # REQUEST AND RESPONSE PORTS
-set core_arrival [at_mean_arrival clk]
+# Flat timing names its own reference, since the mean here would count the
+# slices' registers when the row is timed whole.
+if {[info exists ::flat_port_reference]} {
+  set core_arrival [$::flat_port_reference clk]
+} else {
+  set core_arrival [at_mean_arrival clk]
+}
 set request_inputs [get_ports {req_rx_valid req_rx_data[*] req_tx_valid req_tx_data[*]}]
 set request_outputs [get_ports {req_rx_ready req_tx_ready}]
 set response_outputs [get_ports {rsp_a_valid rsp_a_data[*] rsp_b_valid rsp_b_data[*]}]
@@ -42,7 +48,11 @@ set_output_delay {*}$core_arrival -max 590 $response_outputs
 set_output_delay {*}$core_arrival -min 0 $response_outputs
 
 # REGISTER RING PORTS
-set ring_arrival [at_mean_arrival ring_clk]
+if {[info exists ::flat_port_reference]} {
+  set ring_arrival [$::flat_port_reference ring_clk]
+} else {
+  set ring_arrival [at_mean_arrival ring_clk]
+}
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data[*]}]
 

@@ -28,7 +28,13 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_2048x39 */fa
 source /opt/signoff/sdc.tcl
 
 # CORE PORTS
-set core_arrival [at_mean_arrival clk]
+# Flat timing names its own reference, since the mean here would count the
+# slices' registers when the row is timed whole.
+if {[info exists ::flat_port_reference]} {
+  set core_arrival [$::flat_port_reference clk]
+} else {
+  set core_arrival [at_mean_arrival clk]
+}
 set port_delay [expr {0.4 * $shift_period}]
 set core_inputs [get_ports {req_rx_valid req_rx_data[*] req_tx_valid req_tx_data[*]
   scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
@@ -41,7 +47,11 @@ set_output_delay {*}$core_arrival -max $port_delay $core_outputs
 set_output_delay {*}$core_arrival -min 0 $core_outputs
 
 # RING PORTS
-set ring_arrival [at_mean_arrival ring_clk]
+if {[info exists ::flat_port_reference]} {
+  set ring_arrival [$::flat_port_reference ring_clk]
+} else {
+  set ring_arrival [at_mean_arrival ring_clk]
+}
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*] scan_in[7]}]
 set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data[*] scan_out[7]}]
 

@@ -49,7 +49,8 @@ foreach vt {LVT RVT SLVT} {
   read_liberty $liberty_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   read_liberty $liberty_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
 }
-foreach macro {fakeram_256x128 fakeram7_2048x39 fakeregfile_64x64} {
+set macros {fakeram_256x128 fakeram7_2048x39 fakeregfile_64x64}
+foreach macro $macros {
   read_liberty $liberty_dir/$macro.lib
 }
 read_verilog $work/pdc_slice.v
@@ -63,10 +64,76 @@ foreach slice $slices {
 }
 puts "parasitics: $::env(PARASITICS)"
 
-# CONSTRAINTS
-# The top's SDC holds for the whole row. Propagated clocks are used once
-# both levels have their trees.
-if {$::env(CLOCK_TREE)} {
-  set ::clock_tree_built 1
+# PORT REFERENCE
+# The top's port delays count from its flop nearest the mean clock arrival
+# of the top's own flops, as in the top's sign-off, where the slices and
+# SRAMs are macros. The SDC calls this in place of its own mean, which would
+# take in the whole row. It runs after the SDC's port loads and drives,
+# because a delay calculation before them keeps stale port wires.
+proc clock_arrival {pin clock} {
+  set times {}
+  foreach side {min max} {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> source] && $source eq $clock} {
+        lappend times [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
 }
+
+proc top_port_reference {clock} {
+  if {!$::env(CLOCK_TREE)} {
+    puts "reference $clock: none, the clock is ideal"
+    return [list -clock $clock]
+  }
+  set_propagated_clock [all_clocks]
+  sta::worst_slack_cmd max
+
+  # Top flops only
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock $clock -clock_pins] {
+    set instance [$pin instance]
+    if {[level_of [get_full_name $instance]] ne "top" || [get_property $instance ref_name] in $::macros} {
+      continue
+    }
+    set arrival [clock_arrival $pin $clock]
+    if {$arrival ne ""} {
+      lappend arrivals [list $pin [get_full_name $pin] $arrival]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no flop of the top level is clocked by $clock, so the port reference is unknown"
+  }
+
+  # Nearest the mean
+  set total 0.0
+  foreach entry $arrivals {
+    set total [expr {$total + [lindex $entry 2]}]
+  }
+  set mean [expr {$total / [llength $arrivals]}]
+  set ranked {}
+  foreach entry $arrivals {
+    lassign $entry pin name arrival
+    lappend ranked [list [expr {abs($arrival - $mean)}] $name $pin $arrival]
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset name pin arrival
+  puts [format "reference %s: %s at %.1f ps, mean of %d top flops %.1f ps" \
+    $clock $name $arrival [llength $arrivals] $mean]
+  return [list -clock $clock -reference_pin $pin]
+}
+
+# CONSTRAINTS
+# The top's SDC holds for the whole row. Its clocks are propagated once
+# both levels have their trees.
+set ::flat_port_reference top_port_reference
 read_sdc constraints/pdc_cache.$mode.sdc
+if {$::env(CLOCK_TREE)} {
+  set_propagated_clock [all_clocks]
+}

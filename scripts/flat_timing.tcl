@@ -7,6 +7,28 @@ set failures 0
 source scripts/flat_load.tcl
 report_parasitic_annotation
 
+# WIRES
+# Every driver with a load must have its extracted wire. Clock-tree dummy
+# loads and unused SRAM read bits drive nothing and have none.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unwired {}
+foreach {line name} [regexp -all -inline -line {^ (\S+)$} $annotation] {
+  set pins [[get_pins $name] connected_pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {![$pin is_hierarchical] && [$pin is_load]} {
+      lappend unwired $name
+      break
+    }
+  }
+  $pins finish
+}
+puts "wires: [llength $unwired] loaded drivers without extracted parasitics"
+if {[llength $unwired]} {
+  puts "  for example [lrange $unwired 0 4]"
+  incr failures
+}
+
 # WHOLE ROW
 set setup_wns [ps [sta::worst_slack_cmd max]]
 set setup_tns [ps [sta::total_negative_slack_cmd max]]
@@ -22,37 +44,65 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/hold.rpt
 
 # HOPS BETWEEN LEVELS
+# Each hop gives its worst setup and hold slack and the pin that binds, one
+# line each, which flat_timing.sh gathers into the hop table. The top's
+# ports count as a level of their own, for the returns of u_slice3.
 set registers {}
 foreach cell [all_registers -cells] {
   dict lappend registers [level_of [get_full_name $cell]] $cell
 }
-set levels [concat top $slices]
+dict set registers ports {}
+
+# Hops along the buses come first, east then west, then any other pair of
+# levels.
+set pairs [list {ports top}]
+foreach slice $slices {
+  lappend pairs [list top $slice]
+}
+foreach from [lrange $slices 0 end-1] to [lrange $slices 1 end] {
+  lappend pairs [list $from $to]
+}
+foreach from [lreverse [lrange $slices 1 end]] to [lreverse [lrange $slices 0 end-1]] {
+  lappend pairs [list $from $to]
+}
+lappend pairs {u_slice0 top} {u_slice3 top} {u_slice3 ports} {top ports}
+set levels [concat ports top $slices]
 foreach from $levels {
   foreach to $levels {
-    if {$from eq $to || ![dict exists $registers $from] || ![dict exists $registers $to]} {
-      continue
+    if {$from ne $to && [list $from $to] ni $pairs} {
+      lappend pairs [list $from $to]
     }
-    set slacks {}
-    foreach side {max min} {
-      set worst ""
-      foreach end [find_timing_paths -from [dict get $registers $from] -to [dict get $registers $to] \
-                     -path_delay $side -group_path_count 1] {
-        if {$worst eq "" || [$end slack] < $worst} {
-          set worst [$end slack]
-        }
-      }
-      lappend slacks $worst
-    }
-    lassign $slacks setup hold
-    if {$setup eq "" && $hold eq ""} {
-      continue
-    }
-    set setup_text [expr {$setup eq "" ? "none" : "[ps $setup] ps"}]
-    set hold_text [expr {$hold eq "" ? "none" : "[ps $hold] ps"}]
-    puts "hop $from -> $to: setup $setup_text, hold $hold_text"
-    report_checks -from [dict get $registers $from] -to [dict get $registers $to] -path_delay max \
-      -format full_clock_expanded -digits 1 > $reports/hop_${from}_${to}.rpt
   }
+}
+
+foreach pair $pairs {
+  lassign $pair from to
+  if {![dict exists $registers $from] || ![dict exists $registers $to]} {
+    continue
+  }
+  set from_list [expr {$from eq "ports" ? [all_inputs -no_clocks] : [dict get $registers $from]}]
+  set to_list [expr {$to eq "ports" ? [all_outputs] : [dict get $registers $to]}]
+  set figures {}
+  foreach side {max min} {
+    set worst ""
+    foreach end [find_timing_paths -from $from_list -to $to_list -path_delay $side -group_path_count 1] {
+      if {$worst eq "" || [$end slack] < $worst} {
+        set worst [$end slack]
+        set worst_pin [get_full_name [$end pin]]
+      }
+    }
+    lappend figures [expr {$worst eq "" ? "none" : "[ps $worst] ps at $worst_pin"}]
+  }
+  if {$figures eq {none none}} {
+    continue
+  }
+  lassign $figures setup hold
+  puts "hop $from -> $to setup: $setup"
+  puts "hop $from -> $to hold: $hold"
+  report_checks -from $from_list -to $to_list -path_delay max \
+    -format full_clock_expanded -digits 1 > $reports/hop_${from}_${to}.setup.rpt
+  report_checks -from $from_list -to $to_list -path_delay min \
+    -format full_clock_expanded -digits 1 > $reports/hop_${from}_${to}.hold.rpt
 }
 
 # SLICE PORT BUDGETS
