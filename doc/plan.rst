@@ -83,6 +83,35 @@ reset of the ring alone leaves the core running. A ring access that was under
 way is lost, and ``ring_in_ready`` stays low until the ring side of every node has left
 reset (``ring_in`` accepts nothing while the logic behind it is in reset).
 
+Port budgets and their clock reference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input and output delay of the top, in both modes, counts from the
+clock arrival at the top's own flops. At each corner we take the arrival of
+the clock's rising edge at the clock pin of every edge-triggered flop of the
+top level, midway between its early and late value, and average it over
+those flops. The SRAMs, the clock gates and every register inside the slices
+are left out. The reference pin is the clock pin of the top flop whose
+arrival lies nearest that mean, so it can differ between corners and modes.
+
+The top's SDC applies this rule after its port loads, driving cells and
+derates are set. Timed alone, the top sees the slices and SRAMs as macros,
+so the SDC's own mean already covers the top's flops only. Flat timing of
+the row sets ``::flat_port_reference`` to a procedure of its own, which
+the SDC calls in place of that mean and which applies the same rule to the
+flops outside ``u_slice0`` to ``u_slice3``. Sign-off never sets the
+variable. The flat log names the chosen pin and the mean at each corner.
+
+This reference stands for the parser and the transport engine, whose flops
+the chip's tree balances to the block's port registers. Every request,
+response and ring port has its first or last register at the top. The
+slices' registers do not count, because they outnumber the top's and sit at
+other points of the tree, and a mean over the whole row would move the
+ports' clock away from the one that the neighbouring blocks see. Flat timing
+therefore gives the same figures as the top's sign-off on paths from and to
+the ports, and differs from it only on the hops between the levels and
+inside the slices.
+
 Word formats
 ------------
 
