@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-CACHE_THREADS ?= 6
+CACHE_THREADS ?= 10
 CACHE_BUILD := build/pdc_cache
 CACHE_SYNTH := $(CACHE_BUILD)/synth
 CACHE_LOGS := $(CACHE_BUILD)/logs
