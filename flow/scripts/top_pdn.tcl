@@ -136,8 +136,9 @@ set join_vias [list \
   [join_via slice_join_m7_m8 M7 V7 M8 32 32 {-39 39}]]
 set stack_offsets {-578 0 578}
 
-# Only pdngen's joins and their M6 and M7 pieces are replaced. The vias
-# between M8 and M9 over the slices stay.
+# Only pdngen's joins and their M5 to M7 pieces are replaced. The top's M5
+# straps also leave short stubs inside each slice's south edge, which join
+# nothing and go too. The vias between M8 and M9 over the slices stay.
 set slice_boxes [lmap slice $slices {$slice getBBox}]
 proc pdngen_join {box} {
   global slice_boxes
@@ -171,7 +172,7 @@ foreach net_name {VDD VSS} {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       set layer [$box getTechLayer]
-      if {[$box isVia] || [$layer getName] in {M6 M7}} {
+      if {[$box isVia] || [$layer getName] in {M5 M6 M7}} {
         if {[pdngen_join $box]} {
           odb::dbSBox_destroy $box
           incr removed
