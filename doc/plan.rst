@@ -609,7 +609,7 @@ Floorplan
 ---------
 
 The four slices stand in an east-west row, west of them the top region with
-all block ports on its west edge, and a channel of 9.72 um (at most 10 um)
+all block ports on its west edge, and a channel of 8.42 um (at most 10 um)
 after the top region and after every slice. The bus plan derives the figures below from the first
 synthesis and the first global route.
 
@@ -624,10 +624,10 @@ synthesis and the first global route.
      - five macros in two rows, the lookup pipeline in a 38 um middle band,
        stations in the west and east strips, utilization 53.0% placed
    * - top die
-     - 501.12 x 218.97
-     - top region of 85.32 um, four slices, five channels
+     - 495.94 x 218.97
+     - top region of 86.62 um, four slices, five channels
    * - channel
-     - 9.72 wide
+     - 8.42 wide
      - rows with taps for the top's repeaters and tie cells only
 
 The plan's first slice outline, about 98 x 196 um, overflowed global route,
@@ -662,13 +662,13 @@ named in its commit. The outline is fixed with it.
      - (0, 0) to (91.80, 214.65)
      - (0, 0.27) to (91.80, 214.38)
    * - ``pdc_cache``
-     - (0, 0) to (501.12, 218.97)
-     - (0, 2.16) to (501.12, 216.81)
+     - (0, 0) to (495.94, 218.97)
+     - (0, 2.16) to (495.94, 216.81)
 
 The slice starts at 53.0% utilization with its macros after placement, and
 the floorplan check holds it to half a point of the 53% target. The slice
-die is 19,705 um2 and the top die 109,730 um2. The slices stand on a
-101.52 um pitch from x = 95.04 um, with 9.72 um channels.
+die is 19,705 um2 and the top die 108,595 um2. The slices stand on a
+100.224 um pitch from x = 95.04 um, with 8.42 um channels.
 
 Slices route M1 to M5 and take their supply on M5 straps. The top routes to
 M7 and uses M6 and M7 over the slices for clocks, resets and the returns of

@@ -111,7 +111,7 @@ that always equals another, and the top's RTL no longer holds them. The
 outline is fixed with the freeze, and the specification's Floorplan section
 gives the die and core boxes of both levels. To start the slice at the
 specification's 53% it was narrowed after the freeze to 91.80 x 214.65 um
-(53.0% placed), and the top to 501.12 x 218.97 um (runs/slice_outline_53.rst).
+(53.0% placed), and the top to 495.94 x 218.97 um (runs/slice_outline_53.rst).
 
 ## Open items
 
