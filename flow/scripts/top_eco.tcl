@@ -85,8 +85,13 @@ remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
+# The repeater nets across the slices have no free site between their
+# repeaters, so they are resized here but never buffered.
 if {$slew_misses > 0} {
+  set repeater_nets [get_nets -quiet {channel*_net return*_net}]
+  set_dont_touch $repeater_nets
   repair_design -slew_margin 20 -cap_margin 20
+  unset_dont_touch $repeater_nets
 }
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin 5

@@ -18,7 +18,12 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
 # The first routed top read slews up to 378 ps at extraction on scan enable
 # nets that met 320 ps less 20% on these estimates, so repair keeps 40%.
+# The repeater nets across the slices have no free site between their
+# repeaters, so repair may resize the repeaters but not buffer those nets.
+set repeater_nets [get_nets -quiet {channel*_net return*_net}]
+set_dont_touch $repeater_nets
 repair_design -slew_margin 40 -cap_margin 20
+unset_dont_touch $repeater_nets
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10
 legalize
