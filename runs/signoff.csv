@@ -18,16 +18,16 @@ pdc_cache,wire_length_um,238817
 pdc_slice,bench_latency_spread_cycles,0
 pdc_slice,bench_requests_per_cycle,1.559
 pdc_slice,bench_uncontended_latency_cycles,16
-pdc_slice,cell_area_um2,3968.53
-pdc_slice,core_area_um2,20117.8
-pdc_slice,die_area_um2,20168.5
+pdc_slice,cell_area_um2,3540.46
+pdc_slice,core_area_um2,19655.3
+pdc_slice,die_area_um2,19704.9
 pdc_slice,excepted_endpoints,9732
 pdc_slice,exceptions,16
-pdc_slice,hold_slack_ns,0.012513
+pdc_slice,hold_slack_ns,0.010295
 pdc_slice,max_delays_ns,1.176
 pdc_slice,period_ns,1.176
-pdc_slice,power_mw,28.4802
-pdc_slice,setup_slack_ns,0.025415
+pdc_slice,power_mw,28.3042
+pdc_slice,setup_slack_ns,0.005446
 pdc_slice,synth_cells,23628
 pdc_slice,timed_endpoints,18118
-pdc_slice,wire_length_um,278590
+pdc_slice,wire_length_um,273313
