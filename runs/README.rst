@@ -155,3 +155,12 @@ and FF loaded together, and the routed row uses extracted parasitics.
      - not routed
      - not run
      - 2,860
+   * - slice_rebuild_53
+     - slice, 91.80 x 214.65
+     - GDS after two ECO rounds, sign-off
+     - +5.4
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 3,541
