@@ -29,16 +29,38 @@ Supply connection
 -----------------
 
 The block's grid runs on M8 and M9 over the whole die and reaches the
-slices' M5 straps through via stacks. Its supply pins are M9 shapes on the
-north and south edges (47 for VDD and 47 for VSS on each edge in the old
-build). The static drop budget of 3% per rail is shared out as 2.0% at the
-top and 1.0% inside the slice.
+slices' M5 straps through via stacks at every crossing. The chip's grid
+must land 16 um bump pads on the block's M9 straps, one pad of each rail
+every 50.112 um in x and in y (half the slice pitch). Centres are given
+from the lower left corner of the die (495.94 x 218.97 um).
 
-The positions and pitch at which the chip's grid must land on the block,
-and the drop that results, come from the grid derivation of the
-specification and are not fixed yet. On the old build the top reads 9.6%
-on VDD and 9.3% on VSS when fed at every M9 pin shape (top sign-off run),
-against its 2.0% share, so that grid is being reworked.
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Pad centres x (um)
+     - Pad centres y (um)
+     - M9 straps (1.6 um wide), centres x (um)
+   * - VDD
+     - 15.660 + 50.112 i, i = 0 to 9
+     - 9.261 + 50.112 j, j = 0 to 4
+     - 4.524 + 5.568 k
+   * - VSS
+     - 40.716 + 50.112 i, i = 0 to 9
+     - 9.261 + 50.112 j, j = 0 to 4
+     - 1.740 + 5.568 k
+
+The row at y = 109.485 um runs on the middle line of the slices' supply
+straps, and the drop figures hold only with that row in place. Pads in the
+outer rows and columns reach past the block's edge, and only their part
+over the block feeds it. A denser or wider landing does no harm. The top's
+grid stage writes these points (signoff/pdc_cache.power.toml), and the
+top's sign-off feeds its drop analysis there.
+
+The static drop budget of 3% per rail is shared out as 2.0% at the top and
+1.0% inside the slice. The slice's own run reads 0.27% on VDD and 0.28% on
+VSS (run slice_rebuild_53). The top's figure is in the README's table. The
+chip's own grid and bumps come on top of this.
 
 Clocks
 ------
