@@ -703,8 +703,9 @@ Chip grid
 ~~~~~~~~~
 
 The chip lands 16 um bump pads on the block's M9 straps. Each rail has a
-bump every 51.84 um in x and in y, half the slice pitch, and VDD and VSS
-alternate along each row, 25.92 um apart. One row runs on the slices'
+bump every half slice pitch in x and in y (50.112 um on the current
+outline), and VDD and VSS alternate along each row, a quarter of the slice
+pitch apart. One row runs on the slices'
 middle line, and the two VDD bumps of every slice stand symmetric about its
 middle. The integration notes give the positions. Sign-off feeds each rail
 only under these pads, at three points a pad on the M9 straps of that rail.
@@ -726,11 +727,11 @@ cut on V5 and 8.2 on V6 and V7.
      - Straps
      - Resistance
    * - M9
-     - 1.6 um, a VDD and a VSS strap every 5.76 um (nine pairs to a bump
-       pitch), VSS 2.88 um east of VDD
+     - 1.6 um, a VDD and a VSS strap every ninth of a bump pitch (5.568
+       um), VSS half that pitch east of VDD
      - 0.25 ohm/um a strap, 1.44 ohm a square as a mesh
    * - M8
-     - 1.6 um, a pair every 5.76 um, 0.4 um apart, one pair straddling
+     - 1.6 um, a pair every 5.568 um, 0.4 um apart, one pair straddling
        the slices' middle line
      - 0.25 ohm/um a strap, 1.44 ohm a square as a mesh
    * - joins M8 to M5
@@ -790,8 +791,9 @@ mesh share is what the sign-off run leaves after them.
 The table is for VSS, the worse rail. The mesh share is the sign-off figure
 less the three local shares. The top's figures come from run top_grid, a
 sign-off ir run on the last routed top with its grid rebuilt by this script,
-at the last full run's power and on the outline before the slice was made
-shorter. The slice's figures come from its own last full sign-off run.
+at the last full run's power and on the outline of the RTL freeze (slice
+pitch 103.68 um, bumps every 51.84 um, straps every 5.76 um). The top's
+sign-off on the current outline is in the README's table. The slice's figures come from its own last full sign-off run.
 
 .. list-table::
    :header-rows: 1
