@@ -40,7 +40,15 @@ source [file join [file dirname [info script]] top_report.tcl]
 # mode.
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set slew_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+# Scan-enable pins are left out of the count. The mode holds scan_en at 0,
+# so repair_design skips their nets and a round could not mend them.
+set slew_misses 0
+foreach line [split [read [set report [open $reports/eco_${round}_before_electrical.rpt]]] \n] {
+  if {[string match *VIOLATED* $line] && ![regexp {/SE\s} $line]} {
+    incr slew_misses
+  }
+}
+close $report
 utl::report [format "ECO round %s start: setup %.1f ps, hold %.1f ps, %d slew and capacitance misses" \
   $round $setup_slack $hold_slack $slew_misses]
 
