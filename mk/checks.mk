@@ -26,3 +26,11 @@ checks-fail-tests:
 # databases of both levels.
 bus-layers:
 	openroad -no_init -threads 1 -exit scripts/bus_layers.tcl
+
+# LAYOUT PICTURE
+# The README's picture of the top with the slices' GDS merged, drawn from
+# the final GDS and committed in runs/.
+.PHONY: layout-picture
+layout-picture: build/pdc_cache/final.gds flow/scripts/gds_picture.py
+	klayout -zz -rd layout=build/pdc_cache/final.gds -rd picture=runs/top_layout.png \
+	  -rd width=1000 -rd height=440 -r flow/scripts/gds_picture.py
