@@ -164,3 +164,12 @@ and FF loaded together, and the routed row uses extracted parasitics.
      - 0
      - 0
      - 3,541
+   * - top_rebuild_53
+     - top, 495.94 x 218.97
+     - GDS, sign-off
+     - +14.7
+     - 0
+     - +2.9 (FF)
+     - 0
+     - 0 (router)
+     - not recorded

@@ -7,44 +7,48 @@ ASAP7. The top level, `pdc_cache`, hashes or looks up each request and sends
 it east to one of four copies of a hardened slice, `pdc_slice`, standing in a
 row. Every slice answers at the same latency of 16 cycles.
 
-![Placed top level with its four slices](runs/top_place.png)
+![Routed top with the four slices merged, M1 to M7](runs/top_layout.png)
 
 The design is **not signed off**. Both levels are routed to GDS from the
-committed files. The slice's full `signoff run` passes every check but one
-slew miss on one pin. The top's run ends in SIGNOFF FAIL with 20 checks
-passed. Its misses are listed under Open items, and the crossing entry that
-it lacked has been added and passes on its own (`--only crossings`). The RTL is frozen
-(see RTL freeze). Every open item stands in `signoff/pending` with its
-figure.
+committed files on the 53% outline. The slice's `signoff run` ends in
+SIGNOFF OPEN, with 27 checks passed and one slew pin open. The top's run
+ends in SIGNOFF FAIL: slack, ir, equiv and rtl now pass, and it misses on
+scan-enable slew, six clock pins, the n-well item of lvs and levels (see
+Open items). Flat timing passes in both modes at SS and FF. Every open item
+stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures marked "est." rest on the typical-only SRAM views. The slice
-figures come from its sign-off run on the final database (runs/signoff.csv,
-runs/slice_rebuild.rst), and the top figures from its sign-off run and
-runs/top_route.rst, all on the RTL of the freeze.
+Figures marked "est." rest on the typical-only SRAM views. All figures come
+from the builds of commit 90ec32e (the flow has not changed since): the
+slice's sign-off run (runs/slice_rebuild_53.rst), the top's sign-off run
+(runs/top_rebuild_53.rst), both recorded in runs/signoff.csv, and
+`make checks` on the same builds.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, slice | 1176 ps, setup slack not negative | +25.4 ps (est.) | slice sign-off run |
-| Core clock at SS, top | 1176 ps, setup slack not negative | +74.7 ps (est.) | top sign-off run |
-| Hold at FF, slice | not negative | +12.5 ps (est.) | slice sign-off run |
-| Hold at FF, top | not negative | -4.2 ps on 3 port endpoints (fails) | top sign-off run |
-| Hold, flat | not negative | -31.1 ps at SS and -5.3 ps at FF in func mode, on top ports into top registers; every inter-level hop meets hold (see open items) | `make flat-timing` |
+| Core clock at SS, slice | 1176 ps, setup slack not negative | +5.4 ps (est.) | slice sign-off, slice_rebuild_53 |
+| Core clock at SS, top | 1176 ps, setup slack not negative | +14.7 ps (est.) | top sign-off, top_rebuild_53 |
+| Hold at FF, slice | not negative | +10.3 ps (est.) | slice sign-off, slice_rebuild_53 |
+| Hold at FF, top | not negative | +2.9 ps (est.) | top sign-off, top_rebuild_53 |
+| Flat timing | setup and hold not negative, both modes, SS and FF | setup +5.4 ps at SS, hold +2.9 ps at FF; every hop between levels holds by 46.9 ps or more (doc/bus_plan.rst) | `make checks`, top_rebuild_53 |
 | Throughput, uniform peers | at least 1.5 requests a cycle | 1.559 | bench `+test=workload` |
-| Uncontended latency | at most 16 cycles, equal for all slices | 16, spread 0 | bench `+test=latency` |
-| Clock insertion, flat | at most 595 ps to every flop and SRAM pin | 580.5 ps, at the free map's read clock | `make targets` |
-| Clock insertion in the slice | about 280 ps | 233 to 286 ps, mean 254 ps at SS | runs/slice_rebuild.rst |
-| Static IR drop, slice | at most 1.0% | 0.45% (VSS) | slice sign-off run |
-| Static IR drop, top | at most 2.0% | 9.6% on VDD, 9.3% on VSS, worst inside slice 2 (fails) | top sign-off run |
-| SLVT share | at most 28% of cells | slice 7.1%, top 15.1%, flat 8.2% | `make targets` |
-| Slice utilization | 53% at the start | 51.8% placed, 55.1% routed | `make targets` |
-| Cells, slice | about 26,000 (locked ceiling 52,000) | 23,628 after synthesis | slice sign-off run |
-| Cells, top | about 16,000 (locked ceiling 32,000) | 18,654 after synthesis with the 4 slices and 3 SRAMs, 20,907 standard cells routed | top sign-off run |
-| Power on the workload, slice | | 28.5 mW at TT, 22.1 mW in the SRAMs (est.) | slice sign-off run |
+| Uncontended latency | at most 16 cycles, equal for all slices | 16, spread 0 in RTL, and 16, spread 0 on the final top netlist | bench `+test=latency`, gate-level run of the top's sign-off |
+| Clock insertion, flat | at most 595 ps to every flop and SRAM pin | 607.6 ps at `u_slice2/u_lookup.next[284]` (fails) | `make checks`, top_rebuild_53 |
+| Neighbour skew | at most 34 ps | 28.2 ps | `make checks` |
+| Static IR drop, slice | at most 1.0% | 0.27% VDD, 0.28% VSS | slice sign-off, slice_rebuild_53 |
+| Static IR drop, top | at most 2.0% | 1.19% VDD, 1.33% VSS, fed at the bump landing of doc/integration.rst | top sign-off, top_rebuild_53 |
+| SLVT share | at most 28% of cells | slice 8.7%, top 14.4%, flat 9.7% | `make checks` |
+| Slice utilization | 53% at the start | 53.0% placed | floorplan check |
+| Die area | slice at most 19,750 um2, top at most 110,000 um2 | 19,705 um2 and 108,595 um2 | both sign-off runs |
+| Cells, slice | about 26,000 (locked ceiling 52,000) | 23,628 after synthesis, 25,710 routed | slice sign-off, `make checks` |
+| Cells, top | about 16,000 (locked ceiling 32,000) | 21,305 standard cells routed (+33%) | `make checks` |
+| Hold cells in the slice | | 518 (500 HB delay cells), 5,855 buffers before | runs/slice_hold.rst, slice_rebuild_53 |
+| Power on the workload, slice | | 28.3 mW at TT (est.) | slice sign-off |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 26 and 16, top 27 and 16 | `make function` |
 | Coverage | 90% of lines and branches | slice 99.1% and 97.4%, top 99.6% and 98.4% | `make function` |
-| Scan shift | every chain shifts intact | 8 chains at each level pass, on the placed databases | `make scan-shift` |
+| Scan shift | every chain shifts intact | 8 chains at each level pass | `make checks` |
+| CI time | 20 minutes | 16.2 min on a clean clone at 8 threads | runs/ci_lanes.rst |
 
 ## Layout of the repository
 
@@ -117,25 +121,31 @@ specification's 53% it was narrowed after the freeze to 91.80 x 214.65 um
 
 Each stands in `signoff/pending` with its figure.
 
-- Slice: one pin, `u_station_b.word[42]` D, reads 518.6 ps of slew against
-  320 ps after two ECO rounds. Its net keeps a 212 um detour of the router.
-- Top: hold misses of 1.6 to 4.2 ps at 1 to 3 port endpoints. The top has
-  no timing ECO stage yet.
-- Top: static IR drop of 9.6% against 2.0%, worst inside slice 2. The join
-  from the top's M8 and M9 straps to the slices' M5 straps needs rework.
-- Top: 37 `ring_clk` pins over the 60 ps clock slew limit at TT (113.6 ps),
-  and 2,204 n-wells without a tap in the merged GDS inside the slices,
-  although the slice alone passes that item. Neither is traced yet.
-- Top: equivalence and the RTL comparison flag the slices' scan inputs,
-  which the top's chains reach after placement, and the RTL comparison
-  flags two `u_steer` lane registers. Not traced yet.
-- Flat timing fails hold on top ports into top registers (-31.1 ps at SS).
-  Flat timing takes its port reference at a register near the mean of all
-  registers, slices included, and the top alone does not, so this is not
-  yet shown to be a real miss. Every hop between levels meets hold.
-- The tree step of the slice keeps 20 ps of hold and inserted 5,661
-  buffers, twice as many as at 10 ps, for little gain inside the slice.
-- CI took 40 minutes on a clean clone while the top was routing on the same
-  machine, against the 20 minute aim.
-- No `tool:` row was needed: `signoff` served every item it was asked to
-  judge.
+- Slice: `u_station_b.word[28]` D reads 333.6 ps of slew at SS against
+  320 ps. Its lane B pin lies beside the south macros and the placer put
+  the station east of them, so the net climbs to the middle band and back.
+  The ECO rounds time a touched net on its estimated wire and did not
+  buffer it.
+- Top: 171 scan-enable pins over 320 ps (512.7 ps at SS), on nets of about
+  100 loads that global-route repair judged within margin on estimates.
+  Both modes hold `scan_en` constant, so the top's ECO cannot repair them.
+- Top: six clk pins of `u_freeid.buffer_q` over the 60 ps clock slew limit
+  at TT (71.2 ps). The ring clock's pins now pass.
+- Top: 2,016 n-wells without a tap in the merged GDS, reported at the
+  middle of each slice, although the slice alone passes that item on the
+  same GDS. Our own KLayout trace of the previous merged GDS found every
+  slice n-well tapped and fed. The cause is not found.
+- Top: the DRC result of this run is in runs/top_rebuild_53.rst, and
+  levels stays open while the slice's run is not a pass.
+- Flat clock insertion reaches 607.6 ps against 595 ps. The top brings clk
+  to the slices at 271.7 to 301.1 ps, and the narrower slice's tree adds up
+  to 293.4 ps. The top's slice branches are not yet trimmed to the latest.
+- The 775-row slice outline, nearer to 1:2, was not tried with the pins on
+  every second track.
+- No `tool:` row was needed.
+
+## Release 1.0
+
+Release 1.0 is not cut. Its run, `make signoff` from a clean checkout with
+build/ empty, followed by `signoff run --release` at each level, was not
+made, because neither level is signed off and the open items above stand.
