@@ -97,3 +97,11 @@ on 15 cores. The lanes ended as follows:
 
 The slice's mutants at two jobs set the time. The run at the default of 12
 threads, with six jobs a lane on an idle machine, was not measured.
+
+Later runs
+----------
+
+.ci/run passed on clean clones of two later commits: in 16.2 minutes at
+``THREADS=8`` while the slice routed beside it, and in 22.3 minutes at
+``THREADS=6`` while the top's full sign-off ran with 8 jobs. The slice's
+mutants set the time in both.

@@ -52,7 +52,12 @@ Sign-off
 --------
 
 ``signoff run signoff/pdc_cache.toml --record`` on this build (the slice's
-run of slice_rebuild_53 beside it):
+run of slice_rebuild_53 beside it) ended in SIGNOFF FAIL with 23 checks
+passed, failed on ir, drc, slack and electrical, and open on lvs, clocks
+and levels. ir, drc and slack failed only because their pending rows had
+nothing left under them::
+
+    SIGNOFF FAIL pdc_cache (not signed off): 23 passed; failed: ir, drc, slack, electrical; open: lvs, clocks, levels
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +87,8 @@ run of slice_rebuild_53 beside it):
      - 2,016 n-wells without tap, reported at the middle of each slice
    * - drc
      - 541 markers (M6.W.2, V7.M7.EN.1)
-     - see the run table
+     - passes on 220 of 1,100 windows (the row left in pending failed as
+       empty)
 
 The scan-enable slews are new. These nets, of about 100 loads each, are
 driven by repair buffers at the west edge of the top. Global-route repair

@@ -12,9 +12,11 @@ row. Every slice answers at the same latency of 16 cycles.
 The design is **not signed off**. Both levels are routed to GDS from the
 committed files on the 53% outline. The slice's `signoff run` ends in
 SIGNOFF OPEN, with 27 checks passed and one slew pin open. The top's run
-ends in SIGNOFF FAIL: slack, ir, equiv and rtl now pass, and it misses on
-scan-enable slew, six clock pins, the n-well item of lvs and levels (see
-Open items). Flat timing passes in both modes at SS and FF. Every open item
+ends in SIGNOFF FAIL with 23 checks passed: slack, ir, drc, equiv and rtl
+now pass, and it misses on scan-enable slew, six clock pins, the n-well
+item of lvs and levels (see Open items). The recorded run also failed the
+pending rows of slack, ir and drc for having nothing under them, and those
+rows are gone. Flat timing passes in both modes at SS and FF. Every open item
 stands in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -48,7 +50,7 @@ slice's sign-off run (runs/slice_rebuild_53.rst), the top's sign-off run
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 26 and 16, top 27 and 16 | `make function` |
 | Coverage | 90% of lines and branches | slice 99.1% and 97.4%, top 99.6% and 98.4% | `make function` |
 | Scan shift | every chain shifts intact | 8 chains at each level pass | `make checks` |
-| CI time | 20 minutes | 16.2 min on a clean clone at 8 threads | runs/ci_lanes.rst |
+| CI time | 20 minutes | 16.2 min on a clean clone at 8 threads, 22.3 min at 6 threads beside a sign-off run | runs/ci_lanes.rst |
 
 ## Layout of the repository
 
@@ -135,8 +137,7 @@ Each stands in `signoff/pending` with its figure.
   middle of each slice, although the slice alone passes that item on the
   same GDS. Our own KLayout trace of the previous merged GDS found every
   slice n-well tapped and fed. The cause is not found.
-- Top: the DRC result of this run is in runs/top_rebuild_53.rst, and
-  levels stays open while the slice's run is not a pass.
+- Top: levels stays open while the slice's run is not a pass.
 - Flat clock insertion reaches 607.6 ps against 595 ps. The top brings clk
   to the slices at 271.7 to 301.1 ps, and the narrower slice's tree adds up
   to 293.4 ps. The top's slice branches are not yet trimmed to the latest.
