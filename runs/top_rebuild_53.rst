@@ -90,6 +90,9 @@ nothing left under them::
      - passes on 220 of 1,100 windows (the row left in pending failed as
        empty)
 
+With those rows removed, ``--only slack,electrical,clocks,lvs,levels``
+on the same build gave slack PASS and the other four OPEN under their rows.
+
 The scan-enable slews are new. These nets, of about 100 loads each, are
 driven by repair buffers at the west edge of the top. Global-route repair
 judged them within its 40% margin on estimates, and extraction reads

@@ -47,6 +47,8 @@ slice's sign-off run (runs/slice_rebuild_53.rst), the top's sign-off run
 | Cells, top | about 16,000 (locked ceiling 32,000) | 21,305 standard cells routed (+33%) | `make checks` |
 | Hold cells in the slice | | 518 (500 HB delay cells), 5,855 buffers before | runs/slice_hold.rst, slice_rebuild_53 |
 | Power on the workload, slice | | 28.3 mW at TT (est.) | slice sign-off |
+| Power on the workload, top | | 135.6 mW at TT for the whole block (est.) | top sign-off |
+| IR drop, both levels | at most 3.0% | 1.61% (top 1.33% plus slice 0.28%) | `make checks` |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 26 and 16, top 27 and 16 | `make function` |
 | Coverage | 90% of lines and branches | slice 99.1% and 97.4%, top 99.6% and 98.4% | `make function` |
 | Scan shift | every chain shifts intact | 8 chains at each level pass | `make checks` |
