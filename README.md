@@ -121,6 +121,14 @@ gives the die and core boxes of both levels. To start the slice at the
 specification's 53% it was narrowed after the freeze to 91.80 x 214.65 um
 (53.0% placed), and the top to 495.94 x 218.97 um (runs/slice_outline_53.rst).
 
+## Closed in the 53% builds
+
+Slice utilization and both die-area goals, the top's hold, IR drop, DRC,
+equivalence and RTL comparison, the ring clock's slew at the top, flat
+timing in both modes, the slice's hold buffer count, the placed-view
+target and Liberty views, and CI time (runs/slice_rebuild_53.rst,
+runs/top_rebuild_53.rst, runs/ci_lanes.rst).
+
 ## Open items
 
 Each stands in `signoff/pending` with its figure.
