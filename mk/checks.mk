@@ -2,10 +2,11 @@
 # Each check reads the newest databases of both levels and fails when an
 # input is missing. The tests break a copy of an input and expect a failure.
 CHECKS_THREADS := 2
+PYTHON_EXE ?= python3
 
-.PHONY: checks scan-shift flat-timing targets checks-fail-tests bus-layers
+.PHONY: checks scan-shift flat-timing targets well-taps checks-fail-tests bus-layers
 
-checks: scan-shift flat-timing targets
+checks: scan-shift flat-timing targets well-taps
 
 scan-shift:
 	THREADS=$(CHECKS_THREADS) scripts/scan_shift.sh
@@ -16,10 +17,16 @@ flat-timing:
 targets:
 	THREADS=$(CHECKS_THREADS) scripts/targets.sh
 
+# The top's sign-off traces pdc_slice only to its pins, so this trace of the
+# merged GDS counts the slices' own taps.
+well-taps:
+	$(PYTHON_EXE) scripts/well_taps.py build/pdc_cache/final.gds pdc_cache --inside pdc_slice
+
 checks-fail-tests:
 	tests/scan_shift_fails.sh
 	tests/flat_timing_fails.sh
 	tests/targets_fails.sh
+	tests/well_taps_fails.sh
 
 # BUS LAYERS
 # The table is committed in doc/ and rebuilt by hand from the newest routed
