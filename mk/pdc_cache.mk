@@ -117,7 +117,7 @@ $(CACHE_BUILD)/5_2_route.odb: $(CACHE_BUILD)/route.hash
 # Two rounds repair what extraction shows missing on the routed database,
 # as for the slice. A round passes the database on unchanged when nothing
 # misses.
-CACHE_ECO_SCRIPTS := flow/scripts/top_setup.tcl flow/scripts/top_eco.tcl flow/scripts/top_report.tcl \
+CACHE_ECO_SCRIPTS := flow/scripts/top_setup.tcl flow/scripts/top_eco.tcl flow/scripts/top_report.tcl flow/scripts/slew_drivers.tcl \
                      constraints/pdc_cache.func.sdc
 
 $(CACHE_BUILD)/eco.hash: $(CACHE_BUILD)/5_2_route.odb $(CACHE_VIEWS) $(CACHE_ECO_SCRIPTS) FORCE

@@ -124,7 +124,7 @@ $(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/route.hash
 # TIMING ECO
 # Two rounds repair what extraction shows missing on the routed database.
 # A round passes the database on unchanged when nothing misses.
-$(SLICE_BUILD)/eco.hash: $(SLICE_BUILD)/5_2_route.odb flow/scripts/eco.tcl $(SLICE_STAGE) FORCE
+$(SLICE_BUILD)/eco.hash: $(SLICE_BUILD)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/slew_drivers.tcl $(SLICE_STAGE) FORCE
 	$(slice_stamp)
 
 $(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/eco.hash
@@ -133,7 +133,7 @@ $(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/eco.hash
 	  $(SLICE_OPENROAD) flow/scripts/eco.tcl > $(SLICE_LOGS)/5_3_eco.log 2>&1 \
 	  || (tail -20 $(SLICE_LOGS)/5_3_eco.log; exit 1)
 
-$(SLICE_BUILD)/eco_2.hash: $(SLICE_BUILD)/5_3_eco.odb flow/scripts/eco.tcl $(SLICE_STAGE) FORCE
+$(SLICE_BUILD)/eco_2.hash: $(SLICE_BUILD)/5_3_eco.odb flow/scripts/eco.tcl flow/scripts/slew_drivers.tcl $(SLICE_STAGE) FORCE
 	$(slice_stamp)
 
 $(SLICE_BUILD)/5_4_eco.odb: $(SLICE_BUILD)/eco_2.hash

@@ -86,6 +86,17 @@ if {$slew_misses > 0} {
   source flow/scripts/free_test_controls.tcl
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+  # Nets that repair_design left missing on their extracted wire.
+  set changed {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+      lappend changed $name
+    }
+  }
+  source flow/scripts/slew_drivers.tcl
+  upsize_slew_drivers 320.0 10 $reports/eco_${round}_slew_upsize.rpt $changed
 }
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 5

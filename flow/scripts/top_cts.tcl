@@ -133,7 +133,11 @@ foreach clock {clk ring_clk} {
   }
 }
 
-# Each SRAM clock pin joins the leaf net whose driver is nearest to it.
+# Each SRAM gets a leaf buffer of its own, fed from the input of the leaf
+# driver nearest to its clock pins, so that it is clocked with that leaf's
+# registers. Hung straight on the leaf net, the two 25 fF clock pins of
+# u_freemap's register file slowed the leaf's 14 flops to 71.2 ps of slew at
+# TT after routing, against 60 ps.
 set leaf_drivers {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} continue
@@ -145,9 +149,22 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set memory_leaf_count 0
 dict for {clock pins} $memory_clock_pins {
+  set by_memory {}
   foreach iterm $pins {
-    lassign [$iterm getAvgXY] found pin_x pin_y
+    dict lappend by_memory [[$iterm getInst] getName] $iterm
+  }
+  dict for {memory memory_pins} $by_memory {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $memory_pins {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      incr sum_x $pin_x
+      incr sum_y $pin_y
+    }
+    set pin_x [expr {$sum_x / [llength $memory_pins]}]
+    set pin_y [expr {$sum_y / [llength $memory_pins]}]
     set best ""
     foreach driver [dict get $leaf_drivers $clock] {
       lassign [$driver getLocation] x y
@@ -157,10 +174,22 @@ dict for {clock pins} $memory_clock_pins {
         set best_distance $distance
       }
     }
-    $iterm connect [[$best findITerm Y] getNet]
-    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[[$best findITerm Y] getNet] getName]"
+    set name clkbuf_memory_$memory_leaf_count
+    set leaf [odb::dbInst_create $block [$best getMaster] $name]
+    $leaf setLocation $pin_x $pin_y
+    $leaf setPlacementStatus PLACED
+    [$leaf findITerm A] connect [[$best findITerm A] getNet]
+    set leaf_net [odb::dbNet_create $block ${name}_net]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm Y] connect $leaf_net
+    foreach iterm $memory_pins {
+      $iterm connect $leaf_net
+    }
+    puts "$memory $clock pins on $name beside [$best getName]"
+    incr memory_leaf_count
   }
 }
+global_connect
 
 # CHANNEL SITES
 # Branch repeaters stand in the channels, on free sites next to the height

@@ -42,6 +42,13 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# FANOUT
+# Repair judges a net on its Steiner estimate. The scan-enable nets of
+# u_reclaim came out with 100 loads inside 10 x 24 um, strung pin to pin on
+# M2, and read 512.7 ps of slew at SS once extracted, against 320 ps, where
+# the estimate had them within the limit. Repair therefore splits any net
+# of more than 32 loads. This is a flow setting; the constraints hold none.
+set_max_fanout 32 [current_design]
 set db [ord::get_db]
 set block [ord::get_db_block]
 
