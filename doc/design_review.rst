@@ -153,6 +153,60 @@ Bench runs are named by their ``+test=`` plusarg. The protocol models are
        on about 980 tracks, and global route overflowed by 9,921.
      - high
      - The slice became 93.96 x 214.65 um, with a 38 um band and a 4 um
-       corridor of rows at each macro end. This changes the outline of the
-       architecture and has not yet had an independent review.
+       corridor of rows at each macro end. The outline changed again after
+       the RTL freeze, and that change was reviewed (C1 to C6).
      - ``runs/slice_outline.rst``, ``scripts/check_floorplan.tcl``
+   * - C1
+     - Review of the outline and grid changed after the RTL freeze. Each
+       VDD and VSS pair of 1.6 um M8 straps is 0.4 um apart over the whole
+       496 um die, and the deck's M8.S.8 asks 1.0 um beside any edge of
+       1 um or more. Every pair breaks it.
+     - high
+     - Not fixed in release 1.0. Sign-off counts M8.S.8 among the rules
+       that stock ASAP7 blocks break (236,855 stock markers on the first
+       53% top), so the top's drc passes. A 1.0 um gap leaves 1.368 um
+       between pairs and moves the nearest join 0.53 um off the middle
+       line. The grid stage and its IR run must be redone with it.
+     - open, top sign-off drc (stock markers)
+   * - C2
+     - The plan's Power grid section joins M8 only to the slices' M5
+       straps and names no path to the top region (31.9 mA a rail) or the
+       channel rows.
+     - medium
+     - The plan now says so. The grid has M5, M6 and M7 straps over the
+       top region and M5 straps over every channel row, joined to M8.
+     - top sign-off ir (1.19% VDD, 1.33% VSS)
+   * - C3
+     - The top core starts at y = 2.16 um, so a slice's first row (2.43 um)
+       is the top's row 1 with the opposite orientation, and a channel row
+       that reached a slice edge would join VDD and VSS rails.
+     - medium
+     - No change. The merged top's lvs finds no short between the rails,
+       and the rails at the slice edges were not looked at otherwise.
+     - top sign-off lvs shorts (0) and drc
+   * - C4
+     - The strap figures of the Power grid section come from the 93.96 um
+       outline. At a 5.4 um pitch, 91.80 um holds 17 straps a rail, so each
+       carries 2.39 mA, not 2.26 mA, and the join and M5 shares rise to
+       1.87 and 2.12 mV.
+     - low
+     - Not yet recomputed in the section. The shares stay within the 7.0 mV
+       of the slice and the 14.0 mV of the top.
+     - top and slice sign-off ir
+   * - C5
+     - Each slice has its own branch of about 220 ps from the top's root, so
+       5% OCV on the unshared branches takes 22 ps of a 35 ps channel
+       allowance, and two slices on their full budgets with 20 ps of branch
+       skew miss a hop by 7 ps.
+     - low
+     - No budget change. Flat timing times every hop with the constraints'
+       5% derate on the real branches and prints each hop's slack.
+     - ``make flat-timing``, hop table of the bus plan
+   * - C6
+     - The RTL freeze table shows the 91.80 um outline, which was set after
+       the freeze, and the slice is 1:2.34 against about 1:2.
+     - low
+     - The RTL freeze note of the README and the Floorplan section give the
+       change and its reason. The limits' die-area goals are those of the
+       new outline.
+     - ``runs/slice_outline_53.rst``, floorplan check

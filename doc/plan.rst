@@ -741,6 +741,14 @@ cut on V5 and 8.2 on V6 and V7.
      - 0.12 um, a pair every 5.4 um
      - 3.86 ohm/um a strap
 
+Over the top region and the channels the top has a grid of its own: M1
+and M2 rails, M5 pairs every 2.16 um, M6 pairs every 4.32 um and M7 pairs
+every 10.8 um, joined up to the M8 straps. M6 and M7 stay off the slices.
+
+Note that the M8 pair spacing of 0.4 um breaks the deck's M8.S.8, which
+asks 1.0 um beside long edges. Sign-off counts that rule among those that
+stock ASAP7 blocks break, and the design review lists it (C1) as open.
+
 The M9 pitch puts every bump on the middle of an M9 strap of its own rail.
 The M8 pair on the middle line leaves 0.2 um on each side of it, so the
 nearest cuts of each join stand 0.23 um from the middle of its M5 strap.
