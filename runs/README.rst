@@ -173,3 +173,21 @@ and FF loaded together, and the routed row uses extracted parasitics.
      - 0
      - 0 (router)
      - not recorded
+   * - slice_slew_eco
+     - slice, 91.80 x 214.65
+     - GDS after two ECO rounds with driver upsizing, sign-off PASS
+     - +5.4
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 3,541
+   * - top_fanout_and_branches
+     - top, 495.94 x 218.97
+     - GDS after two ECO rounds (passed through), sign-off OPEN
+     - +28.6
+     - 0
+     - +6.4 (FF)
+     - not recorded
+     - 0 (router)
+     - 2,940
