@@ -305,3 +305,11 @@ block's sign-off can show:
   engine, which the port budgets stand for.
 - The scan chains are checked by a shift simulation through every chain.
   No ATPG has been run.
+- The top's sign-off does not look inside the slices for their tap cells,
+  and reports their n-wells as untapped. The slice's own run passes them,
+  and our trace of the merged GDS (``make well-taps``) finds every n-well
+  of the block tapped.
+- The M8 strap pairs are 0.4 um apart, closer than the deck's M8.S.8
+  (1.0 um beside long edges). Sign-off counts that rule among those that
+  stock ASAP7 blocks break. A chip grid that checks the block's M8 against
+  the full deck will flag every pair.

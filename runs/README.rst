@@ -191,3 +191,12 @@ and FF loaded together, and the routed row uses extracted parasitics.
      - not recorded
      - 0 (router)
      - 2,940
+   * - release_1_0
+     - both levels, 91.80 x 214.65 and 495.94 x 218.97
+     - clean checkout to GDS, both sign-off runs, project checks
+     - +5.4 slice, +28.6 top
+     - 0
+     - +10.3 slice, +6.4 top (FF)
+     - 0 (slice), not recorded (top)
+     - 0 (router)
+     - 3,541 slice, 2,940 top

@@ -10,20 +10,20 @@ row. Every slice answers at the same latency of 16 cycles.
 ![Routed top with the four slices merged, M1 to M7](runs/top_layout.png)
 
 The slice is signed off: its `signoff run` ends in SIGNOFF PASS with 29
-checks passed. The top's run ends in SIGNOFF OPEN with 30 checks passed and
-one open, the n-well item of lvs, which `signoff` cannot judge on a top that
-holds hardened slices (see Open items). Flat timing and every own target
-pass. The figures below come from the builds of commit 29988c1 in the
-working build folder. The release run from a clean checkout is in progress
-(see Release 1.0).
+checks passed, in the release run and at `--release`. The top's run ends in
+SIGNOFF OPEN with 30 checks passed and one open, the n-well item of lvs,
+which `signoff` reports at the slices' own n-wells although the slice's run
+passes them (a `tool:` row, see Open items). Flat timing and every own target pass. All figures below come from
+the release 1.0 run: `make signoff` from a clean checkout of commit 29988c1
+(runs/release_1_0.rst).
 
 ## Targets and results
 
-Figures marked "est." rest on the typical-only SRAM views. The slice's
-routed database of the working build is byte for byte that of the clean
-release build of the same commit. Runs: the slice's and the top's sign-off
-runs on those builds (runs/slice_slew_eco.rst, runs/top_fanout_and_branches.rst)
-and `make checks` on the same builds.
+Figures marked "est." rest on the typical-only SRAM views. "Slice sign-off"
+and "top sign-off" are the two `signoff run`s of the release run, and
+`make checks` is its last step. The fixes behind the slice's last slew pin
+and the top's slew, clock-pin and insertion figures are in
+runs/slice_slew_eco.rst and runs/top_fanout_and_branches.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -50,7 +50,7 @@ and `make checks` on the same builds.
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 26 and 16, top 27 and 16 | both sign-off runs |
 | Coverage | 90% of lines and branches | slice 99.1% and 97.4%, top 99.6% and 98.4% | both sign-off runs |
 | Scan shift | every chain shifts intact | 8 chains at each level pass | `make checks` |
-| CI time | 20 minutes | 16.2 min on a clean clone at 8 threads (runs/ci_lanes.rst) | `.ci/run` |
+| CI time | 20 minutes | 16.2 min on a clean clone at 8 threads (runs/ci_lanes.rst), 21.4 min at 6 threads beside the release run | `.ci/run` |
 
 ## Layout of the repository
 
@@ -119,7 +119,7 @@ gives the die and core boxes of both levels. To start the slice at the
 specification's 53% it was narrowed after the freeze to 91.80 x 214.65 um
 (53.0% placed), and the top to 495.94 x 218.97 um (runs/slice_outline_53.rst).
 
-## Closed in the 53% builds
+## Closed
 
 Slice utilization and both die-area goals, the top's hold, IR drop, DRC,
 equivalence and RTL comparison, the ring clock's slew at the top, flat
@@ -149,6 +149,18 @@ file and the flat clock insertion (runs/top_fanout_and_branches.rst).
 
 ## Release 1.0
 
-Release 1.0 is not yet cut. Its run, `make signoff` from a clean checkout
-of commit 29988c1 with build/ empty, was started and had not finished when
-this was written.
+Release 1.0 is commit 29988c1. Its run, `make signoff THREADS=8` on a
+clean clone with build/ empty, took 211 minutes (13:55 to 17:26) and printed what the
+table above gives. Verdicts:
+
+| Run | Verdict |
+|---|---|
+| `signoff run signoff/pdc_slice.toml` | SIGNOFF PASS, 29 passed |
+| `signoff run signoff/pdc_cache.toml` | SIGNOFF OPEN, 30 passed, lvs open on its n-well item (pending, `tool:`) |
+| `make checks` | scan shift, flat timing, own targets and n-well trace pass |
+| `signoff run signoff/pdc_slice.toml --release` | SIGNOFF PASS, 29 passed |
+| `signoff run signoff/pdc_cache.toml --release` | SIGNOFF FAIL, 30 passed, lvs failed on its n-well item (a release admits no open item) |
+
+The slice is signed off. The top is not: its one open item is the n-well
+item, which stands as a tool limit with our own trace in its place, and
+the open items above list what else is known.
