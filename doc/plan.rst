@@ -688,15 +688,15 @@ Supply current
 ~~~~~~~~~~~~~~
 
 Sign-off takes the power of the final netlist on the workload at TT. The
-last full run read 136.2 mW for the block, of which each slice drew
-28.5 mW. Each rail therefore carries 194.6 mA, 40.7 mA into each slice and
-31.9 mA for the top's own cells and SRAMs. These figures rest on the
+release 1.0 run read 135.6 mW for the block, of which each slice drew
+28.3 mW. Each rail therefore carries 193.7 mA, 40.4 mA into each slice and
+32.0 mA for the top's own cells and SRAMs. These figures rest on the
 specification's SRAM power and are estimates.
 
 The top's analysis treats a slice as one load tied to all of its supply
 pins, and its current enters every M5 strap at the strap's middle. A slice
-thus draws its 40.7 mA along one line across its width, 2.26 mA on each of
-its 18 VDD straps and as much on VSS. We lay the grid out for that line.
+thus draws its 40.4 mA along one line across its width, 2.38 mA on each of
+its 17 VDD straps (91.80 um at a 5.4 um pitch) and as much on VSS. We lay the grid out for that line.
 The real load is spread over the slice and sees a lower drop.
 
 Chip grid
@@ -729,11 +729,11 @@ cut on V5 and 8.2 on V6 and V7.
    * - M9
      - 1.6 um, a VDD and a VSS strap every ninth of a bump pitch (5.568
        um), VSS half that pitch east of VDD
-     - 0.25 ohm/um a strap, 1.44 ohm a square as a mesh
+     - 0.25 ohm/um a strap, 1.392 ohm a square as a mesh
    * - M8
-     - 1.6 um, a pair every 5.568 um, 0.4 um apart, one pair straddling
+     - 1.6 um, a pair every 5.568 um, 1.0 um apart, one pair straddling
        the slices' middle line
-     - 0.25 ohm/um a strap, 1.44 ohm a square as a mesh
+     - 0.25 ohm/um a strap, 1.392 ohm a square as a mesh
    * - joins M8 to M5
      - three stacks of 6 x 2 cuts at every crossing, 36 cuts a layer
      - 0.78 ohm a crossing

@@ -35,8 +35,9 @@ foreach net_name {VDD VSS} {
 }
 set slice_middle [expr {$slice_y + [ord::dbu_to_microns [expr {round(([tcl::mathfunc::min {*}$pin_middles] + [tcl::mathfunc::max {*}$pin_middles]) / 2.0)}]]}]
 
-# The chip's bumps stand on a 51.84 um square grid for each rail, half the
-# slice pitch, with VDD and VSS alternating along each row. One row runs on
+# The chip's bumps stand on a square grid for each rail at half the slice
+# pitch (50.112 um on the current outline), with VDD and VSS alternating
+# along each row. One row runs on
 # the slices' middle line, and the VDD bumps of each slice stand symmetric
 # about its middle.
 set bump_pitch [expr {$slice_pitch / 2}]
@@ -60,16 +61,18 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offs
 
 # WHOLE DIE
 # Nine strap pairs to a bump pitch on both layers. An M8 pair straddles the
-# slices' middle line with 0.2 um to spare each side, and every bump is
-# centred on an M9 strap of its own rail.
+# slices' middle line with 0.5 um to spare each side, and every bump is
+# centred on an M9 strap of its own rail. The two straps of a pair stand
+# 1.0 um apart, the deck's M8.S.8 spacing beside edges of 1 um or longer.
 set strap_width 1.6
+set m8_pair_gap 1.0
 set strap_pitch [expr {$bump_pitch / 9}]
 set core [$block getCoreArea]
 set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
-set m8_offset [expr {fmod($slice_middle - ($strap_width + 0.4) / 2 - $core_y, $strap_pitch)}]
+set m8_offset [expr {fmod($slice_middle - ($strap_width + $m8_pair_gap) / 2 - $core_y, $strap_pitch)}]
 set m9_offset [expr {fmod($first_vdd_bump_x - $core_x, $strap_pitch)}]
-add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing 0.4 -pitch $strap_pitch \
+add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $m8_pair_gap -pitch $strap_pitch \
   -offset $m8_offset -starts_with POWER -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
   -pitch $strap_pitch -offset $m9_offset -starts_with POWER -extend_to_boundary
