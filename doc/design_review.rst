@@ -162,12 +162,12 @@ Bench runs are named by their ``+test=`` plusarg. The protocol models are
        496 um die, and the deck's M8.S.8 asks 1.0 um beside any edge of
        1 um or more. Every pair breaks it.
      - high
-     - Not fixed in release 1.0. Sign-off counts M8.S.8 among the rules
-       that stock ASAP7 blocks break (236,855 stock markers on the first
-       53% top), so the top's drc passes. A 1.0 um gap leaves 1.368 um
-       between pairs and moves the nearest join 0.53 um off the middle
-       line. The grid stage and its IR run must be redone with it.
-     - open, top sign-off drc (stock markers)
+     - Fixed after release 1.0. The pairs now stand 1.0 um apart, which
+       leaves 1.368 um between pairs and moves the nearest join cuts
+       0.53 um off the middle line. The top was rebuilt from its grid
+       stage. Sign-off's drc markers for M8.S.8 went from 39 to none (run
+       m8_pair_spacing).
+     - top sign-off drc and ir, run m8_pair_spacing
    * - C2
      - The plan's Power grid section joins M8 only to the slices' M5
        straps and names no path to the top region (31.9 mA a rail) or the
@@ -190,8 +190,9 @@ Bench runs are named by their ``+test=`` plusarg. The protocol models are
        carries 2.39 mA, not 2.26 mA, and the join and M5 shares rise to
        1.87 and 2.12 mV.
      - low
-     - Not yet recomputed in the section. The shares stay within the 7.0 mV
-       of the slice and the 14.0 mV of the top.
+     - The section now takes its currents from the release 1.0 run and
+       its straps from the 91.80 um outline (17 straps a rail, 2.38 mA
+       each), with the 1.0 um pair spacing of C1.
      - top and slice sign-off ir
    * - C5
      - Each slice has its own branch of about 220 ps from the top's root, so

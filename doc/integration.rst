@@ -53,7 +53,10 @@ from the lower left corner of the die (495.94 x 218.97 um).
 The row at y = 109.485 um runs on the middle line of the slices' supply
 straps, and the drop figures hold only with that row in place. Pads in the
 outer rows and columns reach past the block's edge, and only their part
-over the block feeds it. A denser or wider landing does no harm. The top's
+over the block feeds it: the east VSS column stands 4.2 um inside the
+east edge, so each of its pads feeds two VSS straps, not three, and the
+drop analysis has 145 VSS points against 150 VDD points. A denser or wider
+landing does no harm. The top's
 grid stage writes these points (signoff/pdc_cache.power.toml), and the
 top's sign-off feeds its drop analysis there.
 
@@ -309,7 +312,3 @@ block's sign-off can show:
   and reports their n-wells as untapped. The slice's own run passes them,
   and our trace of the merged GDS (``make well-taps``) finds every n-well
   of the block tapped.
-- The M8 strap pairs are 0.4 um apart, closer than the deck's M8.S.8
-  (1.0 um beside long edges). Sign-off counts that rule among those that
-  stock ASAP7 blocks break. A chip grid that checks the block's M8 against
-  the full deck will flag every pair.

@@ -745,13 +745,16 @@ Over the top region and the channels the top has a grid of its own: M1
 and M2 rails, M5 pairs every 2.16 um, M6 pairs every 4.32 um and M7 pairs
 every 10.8 um, joined up to the M8 straps. M6 and M7 stay off the slices.
 
-Note that the M8 pair spacing of 0.4 um breaks the deck's M8.S.8, which
-asks 1.0 um beside long edges. Sign-off counts that rule among those that
-stock ASAP7 blocks break, and the design review lists it (C1) as open.
+The two straps of an M8 pair stand 1.0 um apart, the deck's M8.S.8
+spacing beside edges of 1 um or longer, which leaves 1.368 um between
+pairs. Release 1.0 had them 0.4 um apart, and every pair broke that rule
+(design review C1). Sign-off counts M8.S.8 among the rules that stock ASAP7
+blocks break, so it passed drc either way.
 
 The M9 pitch puts every bump on the middle of an M9 strap of its own rail.
-The M8 pair on the middle line leaves 0.2 um on each side of it, so the
-nearest cuts of each join stand 0.23 um from the middle of its M5 strap.
+The M8 pair on the middle line leaves 0.5 um on each side of it, so the
+nearest cuts of each join stand 0.53 um from the middle of its M5 strap
+(0.23 um with the release 1.0 spacing).
 pdngen's own stack for this crossing has an M6 pad as tall as the M8 strap,
 which breaks the deck's 640 nm limit on M6 (M6.W.2), and an M7 pad that
 leaves the end cuts of V7 unenclosed (V7.M7.EN.1). Our stacks use M6 and M7
@@ -761,9 +764,9 @@ crossing, with the outer ones flush with the edges of the M8 strap.
 Shares
 ~~~~~~
 
-The worst point of each rail is a slice's middle line, over the 2.26 mA of
-one M5 strap. The local shares follow from the resistances above, and the
-mesh share is what the sign-off run leaves after them.
+The worst point of each rail is a slice's middle line, under the 2.38 mA
+of one M5 strap. The local shares follow from the resistances above, and
+the mesh share is what the sign-off run leaves after them.
 
 .. list-table::
    :header-rows: 1
@@ -773,35 +776,33 @@ mesh share is what the sign-off run leaves after them.
      - Drop (mV)
    * - top, mesh
      - from the bump pads through M9 and M8 to the middle M8 strap
-     - 4.2
+     - 4.7
    * - top, middle M8 strap
-     - 2.88 um between M9 straps, half a strap's current each way
+     - 2.784 um between M9 straps, half a strap's current each way
      - 0.8
-   * - top, join
-     - 0.78 ohm at 2.26 mA
-     - 1.8
-   * - top, M5 to the middle
-     - 0.23 um of M5, 0.88 ohm at 2.26 mA
-     - 2.0
+   * - top, join and M5
+     - the nearest join (0.78 ohm) and 0.53 um of M5 (2.03 ohm), in
+       parallel with the join 3.50 um the other way (14.3 ohm), at 2.38 mA
+     - 5.6
    * - top, total
-     - sign-off ir, run top_grid
-     - 8.75 (1.25%)
+     - sign-off ir, run m8_pair_spacing
+     - 11.1 (1.59%)
    * - slice, M5 between joins
-     - 5.76 um between joins, 10.8 uA/um
+     - 5.568 um between joins, 11.1 uA/um
      - 0.2
    * - slice, own grid
-     - M5 to the cells, slice sign-off run
-     - 2.4 (0.34%) on VDD, 3.1 (0.45%) on VSS
+     - M5 to the cells, slice sign-off in the release 1.0 run
+     - 1.86 (0.27%) on VDD, 1.97 (0.28%) on VSS
    * - block
      - sum
-     - 12.1 (1.7%) against 21.0 (3%)
+     - 13.1 (1.87%) against 21.0 (3%)
 
-The table is for VSS, the worse rail. The mesh share is the sign-off figure
-less the three local shares. The top's figures come from run top_grid, a
-sign-off ir run on the last routed top with its grid rebuilt by this script,
-at the last full run's power and on the outline of the RTL freeze (slice
-pitch 103.68 um, bumps every 51.84 um, straps every 5.76 um). The top's
-sign-off on the current outline is in the README's table. The slice's figures come from its own last full sign-off run.
+The table is for VSS, the worse rail. The top's figures come from run
+m8_pair_spacing, a sign-off ir run on the top rebuilt from its grid stage
+with the pairs 1.0 um apart, at the release 1.0 power. With the release 1.0
+spacing the join and M5 share was 3.6 mV (0.23 um of M5), and the rest of
+the table the same, so the wider gap costs about 2 mV on each rail. The
+slice's figures come from its own sign-off in the release 1.0 run.
 
 .. list-table::
    :header-rows: 1
@@ -810,11 +811,15 @@ sign-off on the current outline is in the README's table. The slice's figures co
      - Fed at
      - VDD
      - VSS
-   * - M8 and M9 every 10.8 um, pdngen's joins
+   * - M8 and M9 every 10.8 um, pdngen's joins (first routed top)
      - 94 M9 pin shapes at the north and south edges
      - 9.61% (67.3 mV)
      - 9.31% (65.2 mV)
-   * - this grid
+   * - M8 pairs 0.4 um apart (release 1.0)
      - the bump pads
-     - 1.18% (8.27 mV)
-     - 1.25% (8.75 mV)
+     - 1.19% (8.30 mV)
+     - 1.33% (9.33 mV)
+   * - M8 pairs 1.0 um apart (run m8_pair_spacing)
+     - the bump pads
+     - 1.44% (10.1 mV)
+     - 1.59% (11.1 mV)

@@ -200,3 +200,12 @@ and FF loaded together, and the routed row uses extracted parasitics.
      - 0 (slice), not recorded (top)
      - 0 (router)
      - 3,541 slice, 2,940 top
+   * - m8_pair_spacing
+     - top, 495.94 x 218.97
+     - GDS from the grid stage, M8 pairs 1.0 um apart, sign-off with lvs wells open
+     - +25.3
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0 (router)
+     - 2,940

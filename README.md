@@ -139,11 +139,6 @@ file and the flat clock insertion (runs/top_fanout_and_branches.rst).
   `make well-taps` counts every n-well of the merged GDS against the tap
   cells at any depth, and finds each one tapped (5,303 n-wells, 2,948 of
   them by the slices' own taps). The count of 2,208 is not explained.
-- The top's M8 strap pairs stand 0.4 um apart, and the deck's M8.S.8 asks
-  1.0 um. `signoff` counts that rule among those that stock ASAP7 blocks
-  break, so drc passes. The design review lists it as C1, not fixed.
-- The Power grid section's strap figures still come from the 93.96 um
-  outline (design review C4).
 - The 775-row slice outline, nearer to 1:2, was not tried with the pins on
   every second track.
 
