@@ -555,9 +555,10 @@ four-phase request and acknowledge handshake, with the address and data held
 stable while the request is high. The node answers status 2 when its core is
 in reset, and abandons a handshake whose core enters reset. Before starting a
 handshake it waits for the acknowledge to be low, so a handshake cut short
-by either reset ends cleanly. A write cut short by a core reset leaves the
-register at its reset value. A write cut short by a ring reset may or may not
-have taken effect.
+by either reset ends cleanly. A write answered with status 2 may or may not
+have taken effect, because a core reset that ends within about two cycles of
+the request lets the handshake finish. A write cut short by a ring reset may
+or may not have taken effect.
 
 Scan
 ----

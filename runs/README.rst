@@ -209,3 +209,12 @@ and FF loaded together, and the routed row uses extracted parasitics.
      - 0
      - 0 (router)
      - 2,940
+   * - mutant_survivors
+     - both levels, bench only
+     - sign-off function checks on the extended bench (run tb_survivors)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

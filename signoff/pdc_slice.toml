@@ -72,3 +72,9 @@ reason = "held in clk-domain flops while the acknowledge is high, taken only aft
 scheme = "static"
 from = ["w_pos"]
 reason = "the slice position is tied at the top"
+
+[[extra_bench]]
+top = "pdc_slice_lanes_tb"
+files = ["tb/pdc_slice_lanes_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=inject_lanes"]

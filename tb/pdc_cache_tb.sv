@@ -1396,6 +1396,62 @@ module pdc_cache_tb;
       void'(send(index[0], local_request(closed_ids[index], 32'd0, 1'b0)));
     wait_quiet();
     ring_expect(NODE_TOP, REG_BOUND_IDS, 16'(model.live), "BOUND_IDS after the new creates");
+    lookup_closing_pair();
+  endtask
+
+  // TWO CLOSING WAYS OF ONE PEER
+  // Another peer takes way 0, so the peer under test is closed in way 1 and
+  // again in way 2, and a later key request finds two closing ways above way
+  // 0. The two bases share no bit, so an answer that merges both contexts
+  // shows up in the base.
+  task automatic lookup_closing_pair();
+    logic [39:0] key;
+    response_t response;
+    response_t first;
+    response_t second;
+    int unsigned tags[$];
+    result_t expected[5] = '{RESULT_CLOSE_NOTICE, RESULT_CREATED, RESULT_CLOSE_NOTICE, RESULT_CLOSING, RESULT_CLOSING};
+    longint at;
+    int location;
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      do
+        location = slice * SETS + $urandom_range(SETS - 1);
+      while (model.occupancy(location) != 0);
+      expect_result(slice[0], key_request(fresh_key(location), 32'h0000_00ff, 1'b1, 1'b0), RESULT_CREATED, response);
+      key = fresh_key(location);
+      expect_result(slice[0], key_request(key, 32'h0000_00ff, 1'b1, 1'b0), RESULT_CREATED, first);
+      wait_cycles(12);
+
+      // The first reclaim cannot free way 1 before the last request has looked up
+      at = cycle + 4;
+      tags.delete();
+      tags.push_back(send(slice[0], key_request(key, 32'd0, 1'b0, 1'b1), at));
+      tags.push_back(send(slice[0], key_request(key, 32'h0000_01ff, 1'b1, 1'b0), at + 2));
+      tags.push_back(send(slice[0], key_request(key, 32'd0, 1'b0, 1'b1), at + 4));
+      tags.push_back(send(slice[0], key_request(key, 32'h0000_0300, 1'b0, 1'b0), at + 6));
+      tags.push_back(send(slice[0], key_request(key, 32'd0, 1'b0, 1'b1), at + 8));
+      wait_quiet();
+
+      second = '0;
+      foreach (tags[index])
+        if (!answers.exists(tags[index]) || answers[tags[index]].result != expected[index])
+          fail($sformatf("slice %0d, two closing ways of one peer: request %0d answered %s, expected %s", slice, index,
+                         answers.exists(tags[index]) ? answers[tags[index]].result.name() : "nothing",
+                         expected[index].name()));
+      if (answers.exists(tags[1]))
+        second = answers[tags[1]];
+      for (int index = 3; index < 5; index++) begin
+        if (!answers.exists(tags[index]))
+          continue;
+        response = answers[tags[index]];
+        if (!(response.local_pdc_id == first.local_pdc_id && response.base_psn == first.base_psn)
+            && !(response.local_pdc_id == second.local_pdc_id && response.base_psn == second.base_psn))
+          fail($sformatf("slice %0d: CLOSING with two closing ways gives ID %04h base %08h, not one context's", slice,
+                         response.local_pdc_id, response.base_psn));
+      end
+      settle_reclaims();
+    end
   endtask
 
   // FULL CACHE
@@ -2028,9 +2084,55 @@ module pdc_cache_tb;
                   "register written after a core reset");
     end
 
+    ring_status_across_core_reset();
+
     wait_ready();
     create_contexts(32, 1'b1, created);
     wait_quiet();
+  endtask
+
+  // A transfer cut by a core reset must return status 1 or 2. The node's
+  // previous answer is made an error first, so that a status left over from
+  // it shows.
+  task automatic ring_status_across_core_reset();
+    int address;
+    bit write;
+    logic [15:0] data;
+    logic [15:0] last_write;
+
+    for (int node = 0; node <= SLICES; node++) begin
+      address = node == NODE_TOP ? REG_SCRATCH : REG_NACKS;
+      ring_write(node, address, 16'd0);
+      last_write = 16'd0;
+
+      // Reset start every fourth clk cycle while the transfer passes the node
+      for (int step = 16 * node; step < 16 * node + 40; step += 4) begin
+        write = step[2];
+        data = 16'h7000 + 16'(node << 8) + 16'(step);
+        ring_expect_status(1'b0, node, node == NODE_TOP ? TOP_REGISTERS : SLICE_REGISTERS,
+                           int'(RING_STATUS_ERROR), "unknown address before a core reset");
+        background_done = 1'b0;
+        fork
+          ring_background(write, node, address, data);
+        join_none
+        @(negedge ring_clk);
+        repeat (step) @(negedge clk);
+        pulse_core_reset(CORE_RESET_CYCLES);
+        wait (background_done);
+
+        // A read done before the reset finds the last write or zero
+        if (background_status != int'(RING_STATUS_OK) && background_status != int'(RING_STATUS_RESET))
+          fail($sformatf("%s of node %0d with a core reset %0d cycles after the header returned status %0d",
+                         write ? "write" : "read", node, step, background_status));
+        else if (!write && background_status == int'(RING_STATUS_OK) && background_value != 16'd0
+                 && background_value != last_write)
+          fail($sformatf("read of node %0d with a core reset %0d cycles after the header returned %04h",
+                         node, step, background_value));
+        if (write)
+          last_write = data;
+        repeat (4) @(negedge ring_clk);
+      end
+    end
   endtask
 
   // RUN

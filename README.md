@@ -58,7 +58,7 @@ runs/slice_slew_eco.rst and runs/top_fanout_and_branches.rst.
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file, macros and clock gates behind wrappers |
 | `models/` | simulation models of the three macro kinds |
-| `tb/` | self-checking testbench and reference model, twelve runs |
+| `tb/` | self-checking testbench and reference model (twelve runs), and a slice-level bench of the east response lanes |
 | `model/` | Murphi models of the message protocol and the slice pipeline |
 | `constraints/` | SDC of each level in the `func` and `shift` modes |
 | `flow/` | synthesis settings (OpenROAD-flow-scripts) and our own OpenROAD Tcl for every later stage |
