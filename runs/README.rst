@@ -218,3 +218,12 @@ and FF loaded together, and the routed row uses extracted parasitics.
      - not run
      - not run
      - not run
+   * - release_1_1
+     - both levels, 91.80 x 214.65 and 495.94 x 218.97
+     - clean checkout to GDS, both sign-off runs, project checks
+     - +5.4 slice, +25.3 top
+     - 0
+     - +10.3 slice, +5.4 top (FF)
+     - 0 (slice), not recorded (top)
+     - 0 (router)
+     - 3,541 slice, 2,940 top

@@ -7,15 +7,17 @@ ASAP7. The top level, `pdc_cache`, hashes or looks up each request and sends
 it east to one of four copies of a hardened slice, `pdc_slice`, standing in a
 row. Every slice answers at the same latency of 16 cycles.
 
-![Routed top with the four slices merged, M1 to M7](runs/top_layout.png)
+![Routed top with the four slices merged, M1 to M7, from the release 1.1 build (make layout-picture)](runs/top_layout.png)
 
 The slice is signed off: its `signoff run` ends in SIGNOFF PASS with 29
 checks passed, in the release run and at `--release`. The top's run ends in
 SIGNOFF OPEN with 30 checks passed and one open, the n-well item of lvs,
 which `signoff` reports at the slices' own n-wells although the slice's run
-passes them (a `tool:` row, see Open items). Flat timing and every own target pass. All figures below come from
-the release 1.0 run: `make signoff` from a clean checkout of commit 29988c1
-(runs/release_1_0.rst).
+passes them (a `tool:` row, see Open items). Flat timing and every own
+target pass. All figures below come from the release 1.1 run: `make
+signoff` from a clean checkout of commit a2909c3 (runs/release_1_1.rst),
+except the mutant and coverage figures of the later bench extension
+(runs/mutant_survivors.rst).
 
 ## Targets and results
 
@@ -28,29 +30,29 @@ runs/slice_slew_eco.rst and runs/top_fanout_and_branches.rst.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, slice | 1176 ps, setup slack not negative | +5.4 ps (est.) | slice sign-off |
-| Core clock at SS, top | 1176 ps, setup slack not negative | +28.6 ps (est.) | top sign-off |
+| Core clock at SS, top | 1176 ps, setup slack not negative | +25.3 ps (est.) | top sign-off |
 | Hold at FF, slice | not negative | +10.3 ps (est.) | slice sign-off |
-| Hold at FF, top | not negative | +6.4 ps (est.) | top sign-off |
+| Hold at FF, top | not negative | +5.4 ps (est.) | top sign-off |
 | Slew, capacitance and fanout | 320 ps data, 60 ps clock pins at TT | both levels pass | both sign-off runs |
 | Flat timing | setup and hold not negative, both modes, SS and FF | passes in both modes at SS and FF | `make checks` |
 | Throughput, uniform peers | at least 1.5 requests a cycle | 1.559 | bench `+test=workload` |
 | Uncontended latency | at most 16 cycles, equal for all slices | 16, spread 0 in RTL, and 16, spread 0 on the final top netlist | bench `+test=latency`, gate-level run of the top's sign-off |
-| Clock insertion, flat | at most 595 ps to every flop and SRAM pin | 567.0 ps at `u_ingress_rx.skid_q[47]` | `make checks` |
-| Neighbour skew | at most 34 ps | 7.9 ps | `make checks` |
+| Clock insertion, flat | at most 595 ps to every flop and SRAM pin | 567.9 ps at `u_ingress_tx.lookup_q[37]` | `make checks` |
+| Neighbour skew | at most 34 ps | 8.1 ps | `make checks` |
 | Static IR drop, slice | at most 1.0% | 0.28% | slice sign-off |
-| Static IR drop, top | at most 2.0% | 1.33%, fed at the bump landing of doc/integration.rst | top sign-off |
+| Static IR drop, top | at most 2.0% | 1.59%, fed at the bump landing of doc/integration.rst | top sign-off |
 | SLVT share | at most 28% of cells | slice 8.7%, top 14.3%, flat 9.7% | `make checks` |
 | Slice utilization | 53% at the start | 53.0% placed | floorplan check |
 | Die area | slice at most 19,750 um2, top at most 110,000 um2 | 19,705 um2 and 108,595 um2 | both sign-off runs |
 | Cells, slice | about 26,000 (locked ceiling 52,000) | 23,628 after synthesis, 25,710 routed | slice sign-off |
-| Cells, top | about 16,000 (locked ceiling 32,000) | 21,429 standard cells routed (+34%) | top sign-off |
+| Cells, top | about 16,000 (locked ceiling 32,000) | 21,426 standard cells routed (+34%) | top sign-off |
 | Power on the workload, slice | | 28.3 mW at TT (est.) | slice sign-off |
 | Power on the workload, top | | 135.6 mW at TT for the whole block (est.) | top sign-off |
-| IR drop, both levels | at most 3.0% | 1.61% (top 1.33% plus slice 0.28%) | `make checks` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 26 and 16, top 27 and 16 | both sign-off runs |
-| Coverage | 90% of lines and branches | slice 99.1% and 97.4%, top 99.6% and 98.4% | both sign-off runs |
+| IR drop, both levels | at most 3.0% | 1.87% (top 1.59% plus slice 0.28%) | `make checks` |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 and 17 (27 and 16 by the main bench alone), top 27 and 17 | function runs of runs/mutant_survivors.rst |
+| Coverage | 90% of lines and branches | slice 100% and 99.5% (99.1% and 97.4% by the main bench alone), top 99.6% and 98.4% | function runs of runs/mutant_survivors.rst |
 | Scan shift | every chain shifts intact | 8 chains at each level pass | `make checks` |
-| CI time | 20 minutes | 16.2 min on a clean clone at 8 threads (runs/ci_lanes.rst), 21.4 min at 6 threads beside the release run | `.ci/run` |
+| CI time | 20 minutes | 16.2 min on a clean clone at 8 threads (runs/ci_lanes.rst), 17.0 min at 6 threads beside the release 1.1 run | `.ci/run` |
 
 ## Layout of the repository
 
@@ -129,6 +131,10 @@ runs/top_rebuild_53.rst, runs/ci_lanes.rst). Then the slice's last slew pin,
 by upsizing its driver on the extracted wire (runs/slice_slew_eco.rst), and
 at the top the scan-enable slew, the clock pin slew beside the register
 file and the flat clock insertion (runs/top_fanout_and_branches.rst).
+After release 1.0, the top's M8 strap pairs were spaced to the deck's
+M8.S.8 and the plan's drop shares redone for the current outline
+(runs/m8_pair_spacing.rst), and the benches were extended to catch four
+more mutants (runs/mutant_survivors.rst).
 
 ## Open items
 
@@ -139,14 +145,20 @@ file and the flat clock insertion (runs/top_fanout_and_branches.rst).
   `make well-taps` counts every n-well of the merged GDS against the tap
   cells at any depth, and finds each one tapped (5,303 n-wells, 2,948 of
   them by the slices' own taps). The count of 2,208 is not explained.
+- Mutant survivors: eleven remain (slice 19, 25, 93, 101, 107; top 5, 23,
+  26, 93, 102, 105). runs/mutant_survivors.rst gives for each why no port
+  sequence shows it. Those arguments come from reading the RTL and the
+  mutated netlists and are not proofs. Slice mutants 28 and 100 are caught
+  only by the slice-level bench, which sign-off does not count at
+  `--release`.
 - The 775-row slice outline, nearer to 1:2, was not tried with the pins on
   every second track.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 29988c1. Its run, `make signoff THREADS=8` on a
-clean clone with build/ empty, took 211 minutes (13:55 to 17:26) and printed what the
-table above gives. Verdicts:
+Release 1.1 is commit a2909c3. Its run, `make signoff THREADS=8` on a
+clean clone with build/ empty, took 232 minutes (19:00 to 22:53) and
+printed what the table above gives. Verdicts:
 
 | Run | Verdict |
 |---|---|
@@ -154,8 +166,10 @@ table above gives. Verdicts:
 | `signoff run signoff/pdc_cache.toml` | SIGNOFF OPEN, 30 passed, lvs open on its n-well item (pending, `tool:`) |
 | `make checks` | scan shift, flat timing, own targets and n-well trace pass |
 | `signoff run signoff/pdc_slice.toml --release` | SIGNOFF PASS, 29 passed |
-| `signoff run signoff/pdc_cache.toml --release` | SIGNOFF FAIL, 30 passed, lvs failed on its n-well item (a release admits no open item) |
+| `signoff run signoff/pdc_cache.toml --release` | SIGNOFF FAIL, lvs failed on its n-well item (a release admits no open item) |
 
 The slice is signed off. The top is not: its one open item is the n-well
 item, which stands as a tool limit with our own trace in its place, and
-the open items above list what else is known.
+the open items above list what else is known. Release 1.0 (commit
+29988c1, runs/release_1_0.rst) had the same verdicts with the M8 pairs
+0.4 um apart.
