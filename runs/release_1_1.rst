@@ -62,8 +62,8 @@ Verdicts
    * - ``signoff run signoff/pdc_slice.toml --release``
      - SIGNOFF PASS, 29 passed
    * - ``signoff run signoff/pdc_cache.toml --release``
-     - SIGNOFF FAIL, lvs failed on its n-well item, since a release admits
-       no pending row
+     - SIGNOFF FAIL, 30 passed, lvs failed on its n-well item, since a
+       release admits no pending row
 
 Figures that changed from release 1.0
 -------------------------------------
@@ -127,5 +127,8 @@ What failed or went unchecked
   own function run is recorded there.
 - The SRAM views are typical only, so every timing and power figure that
   involves a macro is an estimate.
+- CI (``.ci/run`` on a clean clone with an empty HOME) passed on commit
+  85a83a5 in 17.0 min at 6 threads beside this run, and on 3549de8 in
+  12.9 min at 8 threads.
 - The record check compared the figures with runs/signoff.csv and passed.
   The figures were not recorded again.

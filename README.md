@@ -52,7 +52,7 @@ runs/slice_slew_eco.rst and runs/top_fanout_and_branches.rst.
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 and 17 (27 and 16 by the main bench alone), top 27 and 17 | function runs of runs/mutant_survivors.rst |
 | Coverage | 90% of lines and branches | slice 100% and 99.5% (99.1% and 97.4% by the main bench alone), top 99.6% and 98.4% | function runs of runs/mutant_survivors.rst |
 | Scan shift | every chain shifts intact | 8 chains at each level pass | `make checks` |
-| CI time | 20 minutes | 16.2 min on a clean clone at 8 threads (runs/ci_lanes.rst), 17.0 min at 6 threads beside the release 1.1 run | `.ci/run` |
+| CI time | 20 minutes | 12.9 min on a clean clone of commit 3549de8 at 8 threads, 17.0 min at 6 threads beside the release 1.1 run (lanes in runs/ci_lanes.rst) | `.ci/run` |
 
 ## Layout of the repository
 
@@ -166,7 +166,7 @@ printed what the table above gives. Verdicts:
 | `signoff run signoff/pdc_cache.toml` | SIGNOFF OPEN, 30 passed, lvs open on its n-well item (pending, `tool:`) |
 | `make checks` | scan shift, flat timing, own targets and n-well trace pass |
 | `signoff run signoff/pdc_slice.toml --release` | SIGNOFF PASS, 29 passed |
-| `signoff run signoff/pdc_cache.toml --release` | SIGNOFF FAIL, lvs failed on its n-well item (a release admits no open item) |
+| `signoff run signoff/pdc_cache.toml --release` | SIGNOFF FAIL, 30 passed, lvs failed on its n-well item (a release admits no open item) |
 
 The slice is signed off. The top is not: its one open item is the n-well
 item, which stands as a tool limit with our own trace in its place, and
