@@ -37,7 +37,8 @@ Results
 -------
 
 We ran ``signoff run --only lock,design,bench,gatesim,mutants,coverage``
-at each level on the merged bench (run tb_survivors). Every bench run
+at each level on the merged bench of commit 85a83a5, on the working build,
+whose databases equal the release build's (run tb_survivors). Every bench run
 passes on RTL and on both gate-level netlists. The slice's twelve runs take
 about 2.2 s of simulation together.
 
