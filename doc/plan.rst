@@ -644,7 +644,10 @@ strip (91.80 x 214.65 um). Both overflowed global route. On every third M4
 track the lane pins spread 50 um beyond the band, beside the south macros,
 and lane B nets crossed the macros to reach their stations. With the pins
 on every second track the 91.80 um outline routed globally with no
-overflow (run slice_outline).
+overflow. The 775-row outline still overflowed with those pins (222
+overflows), on four nets that ran across the macros from the west strip to
+stations that the placer had put east of the south macros (run
+slice_outline_53).
 
 RTL freeze
 ~~~~~~~~~~

@@ -137,6 +137,15 @@ and FF loaded together, and the routed row uses extracted parasitics.
      - 0
      - not run
      - not recorded
+   * - slice_outline_53, 775 rows, pins on every second track
+     - slice, 93.96 x 209.79
+     - global route (failed)
+     - +2.5 (tree)
+     - 0 (tree)
+     - +10.1 (FF, tree)
+     - 222
+     - not run
+     - not recorded
    * - slice_hold, tree step
      - slice, 93.96 x 209.79
      - clock tree and repair

@@ -30,6 +30,10 @@ Runs
      - every second M4 track
      - 53.0%
      - no overflow after 9 extra iterations
+   * - 93.96 x 209.79 (775 rows, 33 um band)
+     - every second M4 track
+     - 53.0%
+     - GRT-0116, 222 overflow after 50 extra iterations (203 on M2)
 
 The router's lines of the second run::
 
@@ -81,10 +85,36 @@ The third outline is the one now in the floorplan.
      - not recorded on this build
      - +13.1 ps, +10.0 ps
 
+775 rows with the pins on every second track
+--------------------------------------------
+
+Later we tried the 775-row outline again with the pins of the third
+outline, since it would bring the slice nearer to 1:2 (1:2.23 against
+1:2.34). It ran from the same netlist through placement, the clock tree
+(setup +2.5 ps at SS, hold +10.1 ps at FF) and global route, with 6
+threads. Global route ended with congestion::
+
+    M2              341736        118888           34.79%             1 /  0 / 203
+    M5              318170         67776           21.30%             0 /  1 / 15
+    Total          1435648        505091           35.18%             2 /  2 / 222
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The congestion report names four nets for 203 of the 207 overflowing
+gcells. All four run straight across the macros, where the router has no
+horizontal track. Three carry lane words from the west strip at y = 50 to
+55 um, beside the south macros, to station flops or buffers that the
+placer put east of ctx3 (``net501`` from ``input501`` at (0.6, 52.7) into
+``u_station_b.word[76]`` at (63.4, 53.7) um). The fourth drives an input
+of ctx0 and ctx1 from the west strip at y = 163 um. With a 33 um band, the lane B pins on every second
+track reach 14 um below it, and the stations of those words again end
+east of the macros.
+
+The outline stays at 91.80 x 214.65 um. Keeping the 775 rows would need
+the stations held in the edge strips, as the floorplan plans them, or a
+narrower pin span.
+
 Open items
 ----------
 
-- The 775-row outline was not tried with the pins on every second track.
-  It would bring the slice nearer to 1:2, with a band of 33 um.
 - The stations still stand where the placer puts them, mostly east of the
   macros, and not in the edge strips that the floorplan plans for them.

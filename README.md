@@ -144,15 +144,21 @@ more mutants (runs/mutant_survivors.rst).
   `tool:` row in `signoff/pending`. Our own trace stands in for it:
   `make well-taps` counts every n-well of the merged GDS against the tap
   cells at any depth, and finds each one tapped (5,303 n-wells, 2,948 of
-  them by the slices' own taps). The count of 2,208 is not explained.
+  them by the slices' own taps). The count of 2,208 is 552 n-wells in each
+  slice, and only the groups west of the macros, east of `u_tag` and
+  across the middle band add up to it. The slice's other 185 n-wells hold
+  the same tap cells at both ends, so the count is still not explained.
 - Mutant survivors: eleven remain (slice 19, 25, 93, 101, 107; top 5, 23,
   26, 93, 102, 105). runs/mutant_survivors.rst gives for each why no port
   sequence shows it. Those arguments come from reading the RTL and the
   mutated netlists and are not proofs. Slice mutants 28 and 100 are caught
   only by the slice-level bench, which sign-off does not count at
   `--release`.
-- The 775-row slice outline, nearer to 1:2, was not tried with the pins on
-  every second track.
+- The slice is 1:2.34. The 775-row outline (1:2.23) overflowed global
+  route with the pins on every second track too (222 overflows, four nets
+  across the macros to stations that the placer put east of the south
+  macros, runs/slice_outline_53.rst). Holding the stations in the edge
+  strips, as the floorplan plans, was not tried.
 
 ## Release 1.1
 
