@@ -109,9 +109,11 @@ of ctx0 and ctx1 from the west strip at y = 163 um. With a 33 um band, the lane 
 track reach 14 um below it, and the stations of those words again end
 east of the macros.
 
-The outline stays at 91.80 x 214.65 um. Keeping the 775 rows would need
-the stations held in the edge strips, as the floorplan plans them, or a
-narrower pin span.
+The outline stays at 91.80 x 214.65 um. Holding the stations in the west
+strip, as the floorplan plans them, would only move the long wire to the
+station's output, whose east pin stands at the same height. The 775 rows
+would need the pins within the 33 um band (on every M4 track, or on M2 and
+M4), which changes the top's channel routing too. Neither was tried.
 
 Open items
 ----------

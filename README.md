@@ -157,8 +157,8 @@ more mutants (runs/mutant_survivors.rst).
 - The slice is 1:2.34. The 775-row outline (1:2.23) overflowed global
   route with the pins on every second track too (222 overflows, four nets
   across the macros to stations that the placer put east of the south
-  macros, runs/slice_outline_53.rst). Holding the stations in the edge
-  strips, as the floorplan plans, was not tried.
+  macros, runs/slice_outline_53.rst). It would need the lane pins within
+  its 33 um band, which was not tried.
 
 ## Release 1.1
 
