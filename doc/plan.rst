@@ -646,8 +646,9 @@ and lane B nets crossed the macros to reach their stations. With the pins
 on every second track the 91.80 um outline routed globally with no
 overflow. The 775-row outline still overflowed with those pins (222
 overflows), on four nets that ran across the macros from the west strip to
-stations that the placer had put east of the south macros (run
-slice_outline_53).
+stations that the placer had put east of the south macros. With the pins on
+every M4 track it routed globally, but the incremental route after timing
+repair did not converge (run slice_outline_53).
 
 RTL freeze
 ~~~~~~~~~~

@@ -146,6 +146,15 @@ and FF loaded together, and the routed row uses extracted parasitics.
      - 222
      - not run
      - not recorded
+   * - slice_outline_53, 775 rows, pins on every track
+     - slice, 93.96 x 209.79
+     - global route, repair (stopped)
+     - -55.8 (before repair)
+     - -4,138 (before repair)
+     - -7.5 (FF, before repair)
+     - 0 before repair
+     - not run
+     - not recorded
    * - slice_hold, tree step
      - slice, 93.96 x 209.79
      - clock tree and repair

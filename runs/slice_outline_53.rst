@@ -34,6 +34,11 @@ Runs
      - every second M4 track
      - 53.0%
      - GRT-0116, 222 overflow after 50 extra iterations (203 on M2)
+   * - 93.96 x 209.79 (775 rows, 33 um band)
+     - every M4 track
+     - 53.0%
+     - no overflow after 12 extra iterations; the incremental route after
+       repair did not end
 
 The router's lines of the second run::
 
@@ -85,8 +90,8 @@ The third outline is the one now in the floorplan.
      - not recorded on this build
      - +13.1 ps, +10.0 ps
 
-775 rows with the pins on every second track
---------------------------------------------
+The 775-row outline again
+-------------------------
 
 Later we tried the 775-row outline again with the pins of the third
 outline, since it would bring the slice nearer to 1:2 (1:2.23 against
@@ -105,15 +110,28 @@ horizontal track. Three carry lane words from the west strip at y = 50 to
 55 um, beside the south macros, to station flops or buffers that the
 placer put east of ctx3 (``net501`` from ``input501`` at (0.6, 52.7) into
 ``u_station_b.word[76]`` at (63.4, 53.7) um). The fourth drives an input
-of ctx0 and ctx1 from the west strip at y = 163 um. With a 33 um band, the lane B pins on every second
-track reach 14 um below it, and the stations of those words again end
-east of the macros.
+of ctx0 and ctx1 from the west strip at y = 163 um. With a 33 um band,
+the lane B pins on every second track reach 14 um below it, and the
+stations of those words again end east of the macros.
 
-The outline stays at 91.80 x 214.65 um. Holding the stations in the west
-strip, as the floorplan plans them, would only move the long wire to the
-station's output, whose east pin stands at the same height. The 775 rows
-would need the pins within the 33 um band (on every M4 track, or on M2 and
-M4), which changes the top's channel routing too. Neither was tried.
+Holding the stations in the west strip, as the floorplan plans them, would
+only move the long wire to the station's output, whose east pin stands at
+the same height. So we put the pins on every M4 track, which brings the
+span of the lane pins to about 32 um, inside the band. That run placed
+with 25.0 um of largest displacement, met setup at the tree by 0.4 ps and
+routed globally with no overflow after 12 extra iterations, with 335,877
+um of wire against 345,303 um for the wider span::
+
+    Total          1435642        497399           34.65%             0 /  0 /  0
+
+Repair on those routes inserted 135 buffers for slew and then repaired
+setup (441 endpoints at -55.8 ps) and hold. The incremental route that
+follows did not end: after 35 minutes it had dropped the rule of a clock
+net (GRT-0273, ``clk_tree4678``) and was still running, as the first
+775-row run had done. We stopped it without a congestion report, so where
+the repaired routes crowd was not traced. The outline stays at 91.80 x
+214.65 um, which takes the same repair and routes in its incremental
+rounds.
 
 Open items
 ----------

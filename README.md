@@ -157,8 +157,10 @@ more mutants (runs/mutant_survivors.rst).
 - The slice is 1:2.34. The 775-row outline (1:2.23) overflowed global
   route with the pins on every second track too (222 overflows, four nets
   across the macros to stations that the placer put east of the south
-  macros, runs/slice_outline_53.rst). It would need the lane pins within
-  its 33 um band, which was not tried.
+  macros). With the lane pins on every M4 track, inside its 33 um band, it
+  routed globally with no overflow, but the incremental route after timing
+  repair did not end in 35 minutes and was stopped
+  (runs/slice_outline_53.rst).
 
 ## Release 1.1
 
