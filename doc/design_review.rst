@@ -70,8 +70,8 @@ Bench runs are named by their ``+test=`` plusarg. The protocol models are
      - Two rows. A facing pair and the tag in the north row, a facing pair
        flipped about x in the south row, with channels of about 16 um and
        8 um.
-     - ``scripts/check_floorplan.tcl``, the slice placement and global
-       route runs in ``runs/``
+     - ``scripts/check_floorplan.tcl``, runs slice_outline and
+       slice_place
    * - R7
      - The response register loads at edge 15 and the transport engine takes
        it at 16, so the planned spare cycle would make the latency 17.
@@ -86,7 +86,7 @@ Bench runs are named by their ``+test=`` plusarg. The protocol models are
      - No change. Synthesis settings alone move the count by half, so twice
        the estimate stays as a ceiling, and the count is reported against
        the estimate.
-     - the cell count of the first synthesis in ``runs/``
+     - the cell count of the first synthesis, run slice_outline
    * - R9
      - A second first packet for one peer hits and must return its unused
        ID, and a create's map write needs slice, set and way. The 96-bit
@@ -109,8 +109,8 @@ Bench runs are named by their ``+test=`` plusarg. The protocol models are
      - low
      - Ring and scan outputs leave on the east edge, level with the west
        inputs. Only slice 3's returns cross the slices, on M6 and M7.
-     - ``scripts/check_floorplan.tcl`` (pin sides), the top placement runs
-       in ``runs/``
+     - ``scripts/check_floorplan.tcl`` (pin sides), runs top_place and
+       top_route
    * - S1
      - A local request sent just after a ``CREATED`` response reads the map
        before the create's write lands and answers ``STALE`` for a live
@@ -175,7 +175,7 @@ Bench runs are named by their ``+test=`` plusarg. The protocol models are
      - medium
      - The plan now says so. The grid has M5, M6 and M7 straps over the
        top region and M5 straps over every channel row, joined to M8.
-     - top sign-off ir (1.19% VDD, 1.33% VSS)
+     - top sign-off ir (1.44% VDD, 1.59% VSS in release 1.1)
    * - C3
      - The top core starts at y = 2.16 um, so a slice's first row (2.43 um)
        is the top's row 1 with the opposite orientation, and a channel row
@@ -209,5 +209,6 @@ Bench runs are named by their ``+test=`` plusarg. The protocol models are
      - low
      - The RTL freeze note of the README and the Floorplan section give the
        change and its reason. The limits' die-area goals are those of the
-       new outline.
+       new outline. The 775-row outline, nearer to 1:2, did not route, and
+       the README lists the aspect as open.
      - ``runs/slice_outline_53.rst``, floorplan check

@@ -12,10 +12,8 @@ Pins
 ----
 
 Every signal pin is on the west edge, on M4, grouped by interface. The table
-is generated from the routed top (``make bus-layers``). The figures shown
-are from the old outline of the top_route run (509.76 x 218.97 um). The new
-outline is 4.86 um lower, and the spans are regenerated with the release
-build.
+is generated from the routed top (``make bus-layers``) of the release 1.1
+build, whose die is 495.94 x 218.97 um.
 
 .. include:: bus_layers.rst
    :start-after: Signal pins of the top, by edge and layer.
@@ -53,7 +51,7 @@ from the lower left corner of the die (495.94 x 218.97 um).
 The row at y = 109.485 um runs on the middle line of the slices' supply
 straps, and the drop figures hold only with that row in place. Pads in the
 outer rows and columns reach past the block's edge, and only their part
-over the block feeds it: the east VSS column stands 4.2 um inside the
+over the block feeds it. The east VSS column stands 4.2 um inside the
 east edge, so each of its pads feeds two VSS straps, not three, and the
 drop analysis has 145 VSS points against 150 VDD points. A denser or wider
 landing does no harm. The top's
@@ -77,8 +75,8 @@ return without it.
 The clock insertion inside the block is at most 595 ps to every flop and
 SRAM pin, slices included, measured flat from the clock port. The chip's
 tree should balance the parser's and transport engine's flops to that
-figure. The old-outline builds reach 580.5 ps, at the free map's read clock
-(targets check on the top_route and slice_rebuild databases).
+figure. The release 1.1 build reaches 567.9 ps, at
+``u_ingress_tx.lookup_q[37]`` (targets check of its ``make checks``).
 
 Port budgets
 ------------
@@ -193,8 +191,8 @@ Eight chains run from ``scan_in[n]`` through the four slices in order and
 then through the top's flops to ``scan_out[n]``. Chains 0 to 6 hold ``clk`` flops and chain 7 holds
 ``ring_clk`` flops. In the shift mode both clocks run at 10 ns, with
 ``scan_en`` and ``test_mode`` at 1. The lengths below are counted by the
-placement steps of the top_route run (top) and the slice_rebuild run
-(slice), and each chain holds its top flops and four slice segments.
+placement steps of the release 1.1 build at both levels, and each chain
+holds its top flops and four slice segments.
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +292,7 @@ What is not signed off
 The block is signed off only when one ``make signoff`` run gives SIGNOFF
 PASS at both levels and the project's own checks pass. The README lists the
 verdict of the last run and every open item, and ``signoff/pending`` holds
-each one with its figure. Beyond those, the following are outside what the
+each open sign-off item with its figure. Beyond those, the following are outside what the
 block's sign-off can show:
 
 - The SRAM views of the ASAP7 kit are typical only, so every timing and

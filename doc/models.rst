@@ -158,7 +158,9 @@ Results
 -------
 
 The figures are from ``make model`` on the project machine with two
-verifier threads.
+verifier threads, last run with Debian's rumur 2025.02.02 beside a sign-off
+run of the top. That run gave the same state and rule counts as the first
+one, and the times are its own.
 
 .. list-table::
    :header-rows: 1
@@ -171,16 +173,16 @@ verifier threads.
    * - messages
      - 13,447,416
      - 52,520,512
-     - 169 s
+     - 209 s
      - no error
    * - pipeline
      - 9,151,533
      - 25,403,967
-     - 118 s
+     - 131 s
      - no error
 
 Each model was also run once from a temporary copy with one rule broken. The
-copies are not kept.
+copies are not kept, and these runs were not repeated.
 
 .. list-table::
    :header-rows: 1

@@ -220,7 +220,7 @@ slot's state.
 
 A reverse-map entry is 17 bits: valid, slice (2), set (8), way (2) and
 generation (4), from the top bit down. A word holds the entries of indices
-2n (bits 16:0) and 2n+1 (bits 33:17); bits 38:34 are zero.
+2n (bits 16:0) and 2n+1 (bits 33:17), and bits 38:34 are zero.
 
 Lane words
 ~~~~~~~~~~
@@ -504,9 +504,10 @@ Order
 The requests of one port reach each slice in the order of acceptance, and a
 slice processes its requests in the order they arrive, lane A ahead of lane B
 in one cycle. Two requests of one port to one context therefore take effect
-in acceptance order. Between the ports the order is free: a request can wait
+in acceptance order. Between the ports the order is free. A request can wait
 at edge 2 for a credit, a map operation or an ID while the other port goes
-on, and a close can wait for room in the reclaim queue. Responses of different slices can leave in any order, and a response can
+on, and a close can wait for room in the reclaim queue. Responses of
+different slices can leave in any order, and a response can
 leave on either lane, so a user matches responses by request tag.
 
 Workload
@@ -645,8 +646,8 @@ track the lane pins spread 50 um beyond the band, beside the south macros,
 and lane B nets crossed the macros to reach their stations. With the pins
 on every second track the 91.80 um outline routed globally with no
 overflow. The 775-row outline still overflowed with those pins (222
-overflows), on four nets that ran across the macros from the west strip to
-stations that the placer had put east of the south macros. With the pins on
+overflows), mostly on lane nets that ran across the macros from the west
+strip to stations that the placer had put east of the south macros. With the pins on
 every M4 track it routed globally, but the incremental route after timing
 repair did not converge (run slice_outline_53).
 
@@ -800,9 +801,10 @@ the mesh share is what the sign-off run leaves after them.
      - 1.86 (0.27%) on VDD, 1.97 (0.28%) on VSS
    * - block
      - sum
-     - 13.1 (1.87%) against 21.0 (3%)
+     - 13.3 (1.90%) against 21.0 (3%)
 
-The table is for VSS, the worse rail. The top's figures come from run
+The table is for VSS, the worse rail. The targets check of ``make checks``
+adds the two measured shares only (1.87%). The top's figures come from run
 m8_pair_spacing, a sign-off ir run on the top rebuilt from its grid stage
 with the pairs 1.0 um apart, at the release 1.0 power. With the release 1.0
 spacing the join and M5 share was 3.6 mV (0.23 um of M5), and the rest of

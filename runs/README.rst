@@ -185,7 +185,7 @@ and FF loaded together, and the routed row uses extracted parasitics.
    * - top_rebuild_53
      - top, 495.94 x 218.97
      - GDS, sign-off
-     - +14.7
+     - +14.5
      - 0
      - +2.9 (FF)
      - 0
@@ -245,3 +245,57 @@ and FF loaded together, and the routed row uses extracted parasitics.
      - 0 (slice), not recorded (top)
      - 0 (router)
      - 3,541 slice, 2,940 top
+   * - lvs_wells
+     - top, 495.94 x 218.97
+     - sign-off lvs alone on the working build equal to release 1.1
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ci_lanes
+     - both levels, CI
+     - placement (CI's flow check and early checks)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - top_cts
+     - top, 509.76 x 218.97 (93.96 um slices)
+     - clock tree and repair
+     - +28.4
+     - not recorded
+     - +8.8 (FF)
+     - not routed
+     - not run
+     - not recorded
+   * - top_ring_clock
+     - top, placement of the first routed top
+     - clock tree, ring slew at TT on global-route estimates
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
+   * - top_grid
+     - top, 509.76 x 218.97 (93.96 um slices)
+     - grid rebuilt on the routed top, sign-off ir, global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - grid alone, no M6.W.2 or V7.M7.EN.1
+     - not recorded
+   * - flat_reference
+     - both levels, 93.96 x 214.65 and 509.76 x 218.97
+     - flat timing on the hand-off views
+     - +25.4 (func, SS)
+     - not recorded
+     - -4.2 (func, FF)
+     - not run
+     - not run
+     - not recorded

@@ -1,7 +1,7 @@
 CI time and the views of the placed slice
 =========================================
 
-CI took 40 minutes against the 20 minute aim. Its five steps ran one after
+CI took 40 minutes against the 20 minute aim. Its steps ran one after
 the other: the function checks of the slice, then those of the top, the
 four-state simulation, the slice's flow through placement, the views of the
 placed slice, the top's floorplan and placement, and the early checks. The

@@ -40,7 +40,7 @@ We ran ``signoff run --only lock,design,bench,gatesim,mutants,coverage``
 at each level on the merged bench of commit 85a83a5, on the working build,
 whose databases equal the release build's (run tb_survivors). Every bench run
 passes on RTL and on both gate-level netlists. The slice's twelve runs take
-about 2.2 s of simulation together.
+1.8 s of RTL simulation together.
 
 .. list-table::
    :header-rows: 1
@@ -136,5 +136,6 @@ Line numbers are those of ``rtl/pdc_ring_node.sv`` unless a file is named.
 
 These arguments were made by reading the RTL and the mutated netlists, with
 scratch simulations for slice 93 (26 reset offsets around a create) and
-slice 28 and 100. They are not proofs. Sign-off's own equivalence search
-for survivors did not finish at the top ("the design is too large").
+slice 28 and 100. They are not proofs. At the top, sign-off did not try
+the survivors for differences that no output uses ("the design is too
+large").

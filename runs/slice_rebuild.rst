@@ -175,7 +175,8 @@ withdrew a request held through the last core reset of ``reset_core``.
      - 86.7% of all, 80% in control logic
 
 The sign-off figures above come from the run on the first ECO round's
-database, and runs/signoff.csv holds those of the run on the final one.
+database. The run on the final one was recorded in runs/signoff.csv, which
+later runs have renewed since.
 
 Not checked
 -----------

@@ -68,3 +68,16 @@ The slice was rebuilt from its routed database with the new ECO stage.
    * - 2, new flow
      - 0 misses, setup -18.9 ps, hold +10.3 ps
      - 0 misses, setup +5.4 ps, hold +10.3 ps
+
+Sign-off of the rebuilt slice (``signoff run signoff/pdc_slice.toml`` on
+this build) gave SIGNOFF PASS with 29 checks passed. Its worst slew is
+285.8 ps at ``_32165_/C`` against 320 ps, and setup and hold end at +5.4 ps
+(SS) and +10.3 ps (FF). Release 1.1 later rebuilt the slice from a clean
+checkout with the same figures.
+
+Not checked
+-----------
+
+- The upsizing stops at the largest buffer and leaves a net whose driver is
+  not a buffer to the report. The ECO logs of this build and of release
+  1.1 report net448 alone, so those branches of the script have not run.

@@ -42,7 +42,8 @@ Runs
 The grid was rebuilt by the new script on the last routed top, with its old
 supply wires and pins removed, and judged by sign-off ir at the last full
 run's power (136.2 mW), with the bump pads as power sources. The outline is
-the one before the slice was made shorter. The kit's deck (the platform's
+the one before the slice was made narrower (93.96 um slices, a 509.76 um
+die). The kit's deck (the platform's
 asap7.lydrc) was run on the grid alone, built on the last floorplan, with
 M4 to M9 and their vias, over the whole die. Global route was run on the last
 top's clock-tree database with its grid replaced.

@@ -67,7 +67,7 @@ nothing left under them::
      - This run
    * - slack
      - hold -4.2 ps on 3 port endpoints
-     - passes; setup +14.7 ps at SS, hold +2.9 ps at FF (the row left in
+     - passes; setup +14.5 ps at SS, hold +2.9 ps at FF (the row left in
        pending failed as empty)
    * - ir
      - 9.61% VDD, 9.31% VSS

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import os
 import sys
 
@@ -19,6 +20,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("gds")
 parser.add_argument("top")
 parser.add_argument("--inside", metavar="CELL")
+parser.add_argument("--groups", action="store_true", help="also count the n-wells by west edge and width")
 args = parser.parse_args()
 
 # LOAD
@@ -68,6 +70,15 @@ for polygon in untapped.each():
     centre = box.center()
     print(f"FAIL well_taps: n-well at {centre.x:.3f},{centre.y:.3f} um "
           f"({box.width():.3f} x {box.height():.3f} um) holds no tap")
+
+# GROUPS
+if args.groups:
+    groups = collections.Counter()
+    for polygon in wells.each():
+        box = polygon.bbox().to_dtype(layout.dbu)
+        groups[(round(box.left, 3), round(box.width(), 3))] += 1
+    for (left, width), number in sorted(groups.items()):
+        print(f"well_taps: {number} n-wells from x = {left:.3f} um, {width:.3f} um wide")
 
 # SUMMARY
 count = wells.count()

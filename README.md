@@ -33,14 +33,14 @@ runs/slice_slew_eco.rst and runs/top_fanout_and_branches.rst.
 | Core clock at SS, top | 1176 ps, setup slack not negative | +25.3 ps (est.) | top sign-off |
 | Hold at FF, slice | not negative | +10.3 ps (est.) | slice sign-off |
 | Hold at FF, top | not negative | +5.4 ps (est.) | top sign-off |
-| Slew, capacitance and fanout | 320 ps data, 60 ps clock pins at TT | both levels pass | both sign-off runs |
+| Slew, capacitance and fanout | 320 ps data, 60 ps clock pins at TT | slew and capacitance pass at both levels; fanout is not judged, because neither Liberty nor the SDC limits it | both sign-off runs |
 | Flat timing | setup and hold not negative, both modes, SS and FF | passes in both modes at SS and FF | `make checks` |
 | Throughput, uniform peers | at least 1.5 requests a cycle | 1.559 | bench `+test=workload` |
 | Uncontended latency | at most 16 cycles, equal for all slices | 16, spread 0 in RTL, and 16, spread 0 on the final top netlist | bench `+test=latency`, gate-level run of the top's sign-off |
 | Clock insertion, flat | at most 595 ps to every flop and SRAM pin | 567.9 ps at `u_ingress_tx.lookup_q[37]` | `make checks` |
 | Neighbour skew | at most 34 ps | 8.1 ps | `make checks` |
 | Static IR drop, slice | at most 1.0% | 0.28% | slice sign-off |
-| Static IR drop, top | at most 2.0% | 1.59%, fed at the bump landing of doc/integration.rst | top sign-off |
+| Static IR drop, top | at most 2.0% | 1.59%, fed at the bump landing of the integration notes | top sign-off |
 | SLVT share | at most 28% of cells | slice 8.7%, top 14.3%, flat 9.7% | `make checks` |
 | Slice utilization | 53% at the start | 53.0% placed | floorplan check |
 | Die area | slice at most 19,750 um2, top at most 110,000 um2 | 19,705 um2 and 108,595 um2 | both sign-off runs |
@@ -146,8 +146,9 @@ more mutants (runs/mutant_survivors.rst).
   cells at any depth, and finds each one tapped (5,303 n-wells, 2,948 of
   them by the slices' own taps). The count of 2,208 is 552 n-wells in each
   slice, and only the groups west of the macros, east of `u_tag` and
-  across the middle band add up to it. The slice's other 185 n-wells hold
-  the same tap cells at both ends, so the count is still not explained.
+  across the full width add up to it. The slice's other 185 n-wells hold
+  the same tap cells at both ends, so the count is still not explained
+  (runs/lvs_wells.rst).
 - Mutant survivors: eleven remain (slice 19, 25, 93, 101, 107; top 5, 23,
   26, 93, 102, 105). runs/mutant_survivors.rst gives for each why no port
   sequence shows it. Those arguments come from reading the RTL and the
@@ -155,8 +156,8 @@ more mutants (runs/mutant_survivors.rst).
   only by the slice-level bench, which sign-off does not count at
   `--release`.
 - The slice is 1:2.34. The 775-row outline (1:2.23) overflowed global
-  route with the pins on every second track too (222 overflows, four nets
-  across the macros to stations that the placer put east of the south
+  route with the pins on every second track too (222 overflows, mostly on
+  lane nets that crossed the macros to stations placed east of the south
   macros). With the lane pins on every M4 track, inside its 33 um band, it
   routed globally with no overflow, but the incremental route after timing
   repair did not end in 35 minutes and was stopped
@@ -176,7 +177,7 @@ printed what the table above gives. Verdicts:
 | `signoff run signoff/pdc_slice.toml --release` | SIGNOFF PASS, 29 passed |
 | `signoff run signoff/pdc_cache.toml --release` | SIGNOFF FAIL, 30 passed, lvs failed on its n-well item (a release admits no open item) |
 
-The slice is signed off. The top is not: its one open item is the n-well
+The slice is signed off. The top is not. Its one open item is the n-well
 item, which stands as a tool limit with our own trace in its place, and
 the open items above list what else is known. Release 1.0 (commit
 29988c1, runs/release_1_0.rst) had the same verdicts with the M8 pairs
