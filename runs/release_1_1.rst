@@ -131,4 +131,8 @@ What failed or went unchecked
   85a83a5 in 17.0 min at 6 threads beside this run, and on 3549de8 in
   12.9 min at 8 threads.
 - The record check compared the figures with runs/signoff.csv and passed.
-  The figures were not recorded again.
+  The figures were not recorded again in this run. A later
+  ``signoff run signoff/pdc_cache.toml --record`` on the working build,
+  whose databases equal this run's, took 18.5 minutes and gave the same
+  figures (setup +25.3 ps, hold +5.4 ps, 2,940.4 um2 of cells), SIGNOFF
+  OPEN with lvs wells at 2,208, and wrote them to runs/signoff.csv.

@@ -2,19 +2,19 @@ name,figure,value
 pdc_cache,bench_latency_spread_cycles,0
 pdc_cache,bench_requests_per_cycle,1.559
 pdc_cache,bench_uncontended_latency_cycles,16
-pdc_cache,cell_area_um2,2914.57
+pdc_cache,cell_area_um2,2940.42
 pdc_cache,core_area_um2,106453
 pdc_cache,die_area_um2,108595
 pdc_cache,excepted_endpoints,428
 pdc_cache,exceptions,20
-pdc_cache,hold_slack_ns,0.002934
+pdc_cache,hold_slack_ns,0.005432
 pdc_cache,max_delays_ns,11.176
 pdc_cache,period_ns,1.176
-pdc_cache,power_mw,135.61
-pdc_cache,setup_slack_ns,0.014482
+pdc_cache,power_mw,135.623
+pdc_cache,setup_slack_ns,0.025329
 pdc_cache,synth_cells,18777
 pdc_cache,timed_endpoints,16986
-pdc_cache,wire_length_um,245830
+pdc_cache,wire_length_um,246688
 pdc_slice,bench_latency_spread_cycles,0
 pdc_slice,bench_requests_per_cycle,1.559
 pdc_slice,bench_uncontended_latency_cycles,16
