@@ -126,8 +126,8 @@ Ports
      - in
      - 1
      -
-     - disables the SRAMs and passes the resets straight from the ports,
-       0 in functional operation
+     - disables the SRAMs and lets both resets bypass their
+       synchronizer flops, 0 in functional operation
    * - ``scan_in``
      - in
      - 8
@@ -137,7 +137,7 @@ Ports
      - out
      - 8
      - see note
-     - scan chain outputs
+     - scan chain outputs, held at 0 in the RTL, which has no chains
 
 Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``.
 
@@ -166,9 +166,22 @@ response, and the transport engine must take it at the next edge. A
 response can leave on either port, whatever port sent the request, and
 bit 59 of the word names the request's port. Responses are matched to
 requests by request tag, because responses from different slices leave in
-any order. The fixed latency when nothing contends is in the specification's
-"Pipeline and latency" section. Under contention a response comes later but
-is never dropped.
+any order. One slice answers in issue order, so one port's requests to one
+slice are answered in the order they were accepted.
+
+The fixed latency when nothing contends is in the specification's "Pipeline
+and latency" section. Contention includes more than requests to the same
+slice in the same cycle:
+
+- a request accepted one or three cycles after another to the same slice,
+  because a slice never issues at those gaps and the later one waits a
+  cycle,
+- reverse-map operations that other requests raise (the map write after a
+  ``CREATED`` response, reclaim clears and the free-ID refill), which
+  delay a local request's map read,
+- waits for a slice credit, a local ID or the slice's holding register.
+
+Under contention a response comes later but is never dropped.
 
 Reset at the ports
 ------------------
@@ -178,6 +191,15 @@ asserted alone or with the other at any time, are in the specification's
 "Clocks, modes and resets" section. Both clocks must run while a reset is
 low.
 
+A core reset must also last longer than one ``ring_clk`` period, so that
+every ring node sees it through its synchronizer. The 16 ``clk`` cycles do
+at the specified clocks (18.8 ns against 10 ns). A node that misses a core
+reset during a ring access stays busy until a ring reset. The status table
+of the register ring also assumes the specified clocks. A node refuses an
+access with status 2 while the acknowledge of its previous access is still
+high in the ring domain, and at the specified clocks that handshake ends
+before the next packet can reach the node.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78
@@ -185,9 +207,10 @@ low.
    * - Event
      - What the ports show
    * - ``rst_n`` falls
-     - Both request readies and both response valids are low from the
-       fourth ``clk`` edge after the fall. A request accepted after the fall
-       gets no response, and one already in flight may or may not get one.
+     - Both request readies and both response valids are low at the
+       latest from the fourth ``clk`` edge after the fall. The design
+       takes two edges. A request accepted after the fall gets no
+       response, and one already in flight may or may not get one.
    * - ``rst_n`` low
      - Readies and response valids stay low. The ring keeps working and
        every node answers status 2.
@@ -197,15 +220,16 @@ low.
        accepted in the first cycle that ready is high is served as usual.
        Every context has been forgotten and every counter reads 0.
    * - ``ring_rst_n`` falls
-     - ``ring_in_ready`` is low from the fourth ``ring_clk`` edge after
-       the fall. A packet in the ring is lost, though a write in it may
-       or may not have taken effect. Words that leave ``ring_out`` until
+     - ``ring_in_ready`` is low at the latest from the fourth
+       ``ring_clk`` edge after the fall. The design takes two edges. A
+       packet in the ring is lost, though a write in it may or may not
+       have taken effect. Words that leave ``ring_out`` until
        ``ring_in_ready`` rises again must be discarded by the master.
        Request and response traffic goes on.
    * - ``ring_rst_n`` rises
      - ``ring_in_ready`` stays low for at least 8 ``ring_clk`` cycles, until
-       every node has left reset. A packet accepted in the first cycle that
-       it is high is served as usual.
+       every node has left reset. The design takes 12. A packet accepted
+       in the first cycle that it is high is served as usual.
 
 Register ring
 -------------
@@ -229,6 +253,12 @@ From the master's side:
   word has left ``ring_out``. Only one packet is in the ring at a time.
 - If ``ring_in_ready`` rises again and the packet has not returned, a ring
   reset lost it and the master sends it again.
+- The master sends the header with status 0 and the reserved bits 0. Nodes
+  do not check the status field. A packet for an absent node returns as it
+  was sent, a refused one returns with status 2 and its other fields
+  unchanged, and an answered one returns with its reserved bits cleared.
+- The data word returns unchanged, except that a read answered with status
+  1 carries the register value.
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +320,8 @@ Top, node 0:
      - FREE_QUEUE
      - RO
      - 0
-     - free-ID queue level, 0 to 8
+     - free-ID queue level, 0 to 8. The queue starts to fill as soon as
+       initialization ends, so it can read above 0 before any request
    * - 0x04
      - RX_ACCEPTED
      - RW
@@ -353,7 +384,9 @@ Slice k, node 1+k:
      - RW
      - 0
      - largest queue occupancy (0 to 16) since the register was last
-       written, so writing 0 restarts the measurement
+       written, so writing 0 restarts the measurement. A request that
+       issues straight from its station is never stored and does not
+       count
    * - 0x06
      - HOLD_CYCLES
      - RW
@@ -389,8 +422,9 @@ One context and one set
        base+1 then base gives ``ACCEPTED`` with advance 0, then
        ``ACCEPTED`` with advance 2).
    * - one request from each port to one context
-     - Order free. The same PSN from both ports gives one ``ACCEPTED`` and
-       one ``DUPLICATE``.
+     - Order free. The same PSN inside the window from both ports gives one
+       ``ACCEPTED`` and one ``DUPLICATE``. A PSN beyond the window gives
+       ``OUT_OF_WINDOW`` to both, and one below it ``DUPLICATE`` to both.
    * - two creates for different peers in one set with one free way
      - The first in slice order gets ``CREATED`` and the other
        ``NACK_RESOURCE``. Acceptance order on one port, free between ports.
@@ -448,7 +482,19 @@ entry holds, valid or not, and the slice compares all 16 bits of the ID.
      - Served as a live context. A local read takes the entry of a queued
        or running create with the same index instead of the macro's.
    * - ID that no context holds, or one issued before a core reset
-     - ``STALE``.
+     - ``STALE``. In a four-state simulation an ID whose index has not been
+       created since power-up is the exception. The initialization sweep
+       clears the valid bit of each map entry and advances its generation
+       but keeps its other fields, so after power-up the entry's slice,
+       set and way stay unknown. Such a request then gets no response and
+       leaves the slice credits unknown.
+
+How long a reclaim takes depends on the notices queued ahead of it, the
+map operations ahead of its clear, and lane B, which a free-way command
+takes from the transmit port after waiting at most 8 cycles. No worst case
+has been derived. The testbench holds the design to this: with the transmit
+port saturated and three closes accepted on consecutive cycles, a create
+accepted 150 ``clk`` cycles after the first close finds the freed way.
 
 The generation has four bits. A local ID kept while its index's generation
 advances 16 times (once per reclaim and once per core reset) names the
@@ -499,7 +545,9 @@ Slice ports
 
 The four slices are copies of one design. Lane words are the packed
 ``lane_request_t`` (134 bits) and ``lane_response_t`` (128 bits) of
-``pdc_pkg``. Every west pin has its east partner at the same height.
+``pdc_pkg``. Every east pin has its west partner at the same height. The
+clocks, ``w_rst_n``, ``w_ring_rst_n``, ``w_pos``, ``scan_en`` and
+``test_mode`` are west pins without a partner.
 
 .. list-table::
    :header-rows: 1

@@ -299,3 +299,12 @@ and FF loaded together, and the routed row uses extracted parasitics.
      - not run
      - not run
      - not recorded
+   * - interface_check
+     - both levels, bench only
+     - sign-off function checks on the tightened reset bounds (run tb_interface)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

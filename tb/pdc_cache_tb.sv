@@ -29,7 +29,8 @@ module pdc_cache_tb;
   localparam int FREE_QUEUE_DEPTH = 8;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int RING_RESET_CYCLES = 4;
-  localparam int RESET_ACTS_CYCLES = 6;       // core cycles from rst_n low until the ports are judged
+  localparam int RESET_ACTS_CYCLES = 3;       // core cycles from rst_n low until the ports are judged
+  localparam int RING_WAKE_CYCLES = 8;        // ring cycles that ring_in_ready stays low after ring_rst_n rises
   localparam int MAP_INIT_CYCLES = 4096;      // 2048 map words, a read and a write each
   localparam int ANSWER_LIMIT = 20000;        // cycles a request may wait for its response
   localparam int RING_LIMIT = 400;            // ring cycles a transfer may take
@@ -183,6 +184,7 @@ module pdc_cache_tb;
   logic [15:0]  ring_words[$];
   bit           ring_judging = 1'b0;
   longint       ring_quiet_until = 0;
+  longint       ring_release_cycle = 0;
   int           ring_transfer_cycles = 0;
   bit           background_done = 1'b1;
   int           background_status = 0;
@@ -557,6 +559,9 @@ module pdc_cache_tb;
     end
     if (ring_judging && ring_cycle > ring_quiet_until && ring_rst_n === 1'b0 && ring_in_ready !== 1'b0)
       fail("ring_in_ready high during ring reset");
+    if (ring_judging && ring_rst_n === 1'b1 && ring_cycle - ring_release_cycle <= RING_WAKE_CYCLES
+        && ring_in_ready === 1'b1)
+      fail($sformatf("ring_in_ready high %0d ring cycles after ring reset release", ring_cycle - ring_release_cycle));
   end
 
   // CLOCK STEPS
@@ -663,6 +668,7 @@ module pdc_cache_tb;
     ring_in_valid = 1'b0;
     repeat (length) @(negedge ring_clk);
     ring_rst_n = 1'b1;
+    ring_release_cycle = ring_cycle;
   endtask
 
   task automatic wait_ready(int limit = MAP_INIT_CYCLES + 2000);
@@ -709,6 +715,7 @@ module pdc_cache_tb;
     release_cycle = cycle;
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
+    ring_release_cycle = ring_cycle;
     wait_ring_ready();
     wait_ready();
   endtask

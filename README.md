@@ -16,8 +16,8 @@ which `signoff` reports at the slices' own n-wells although the slice's run
 passes them (a `tool:` row, see Open items). Flat timing and every own
 target pass. All figures below come from the release 1.1 run: `make
 signoff` from a clean checkout of commit a2909c3 (runs/release_1_1.rst),
-except the mutant and coverage figures of the later bench extension
-(runs/mutant_survivors.rst).
+except the mutant and coverage figures, which come from function runs of
+the later testbench (runs/mutant_survivors.rst, runs/interface_check.rst).
 
 ## Targets and results
 
@@ -49,8 +49,8 @@ runs/slice_slew_eco.rst and runs/top_fanout_and_branches.rst.
 | Power on the workload, slice | | 28.3 mW at TT (est.) | slice sign-off |
 | Power on the workload, top | | 135.6 mW at TT for the whole block (est.) | top sign-off |
 | IR drop, both levels | at most 3.0% | 1.87% (top 1.59% plus slice 0.28%) | `make checks` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 and 17 (27 and 16 by the main bench alone), top 27 and 17 | function runs of commit 85a83a5 (runs/mutant_survivors.rst) |
-| Coverage | 90% of lines and branches | slice 100% and 99.5% (99.1% and 97.4% by the main bench alone), top 99.6% and 98.4% | function runs of commit 85a83a5 (runs/mutant_survivors.rst) |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 and 17 (27 and 16 by the main bench alone), top 27 and 17 | function runs tb_interface on the current bench (runs/interface_check.rst) |
+| Coverage | 90% of lines and branches | slice 100% and 99.5% (99.1% and 97.4% by the main bench alone), top 99.6% and 98.4% | function runs tb_interface on the current bench (runs/interface_check.rst) |
 | Scan shift | every chain shifts intact | 8 chains at each level pass | `make checks` |
 | CI time | 20 minutes | 12.9 min on a clean clone of commit 3549de8 at 8 threads, 17.0 min at 6 threads beside the release 1.1 run (lanes in runs/ci_lanes.rst) | `.ci/run` |
 
@@ -162,6 +162,14 @@ more mutants (runs/mutant_survivors.rst).
   routed globally with no overflow, but the incremental route after timing
   repair did not end in 35 minutes and was stopped
   (runs/slice_outline_53.rst).
+- Unknown values after power-up: the reverse map's initialization clears
+  each entry's valid bit and keeps its slice, set and way. A local request
+  naming an index that has never been created since power-up steers by
+  those fields. Two-state simulation answers it `STALE`, and we expect the
+  same in silicon, where the fields hold some slice, set and way. A
+  four-state simulation gives no response and unknown slice credits, as
+  the interface description says. The four-state simulation in CI sends
+  no such request.
 
 ## Release 1.1
 
