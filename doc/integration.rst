@@ -21,16 +21,23 @@ build, whose die is 495.94 x 218.97 um.
 
 Signals route inside the block up to M7, and M6 and M7 are used over the
 whole row, so chip signals must go around the block. M8 and M9 carry only
-the block's supply.
+the block's supply. The LEF blocks M8 and M9 whole but M1 to M7 only where
+the block has shapes, so the chip must place its own routing blockage on M1
+to M7 over the block.
 
 Supply connection
 -----------------
 
 The block's grid runs on M8 and M9 over the whole die and reaches the
-slices' M5 straps through via stacks at every crossing. The chip's grid
-must land 16 um bump pads on the block's M9 straps, one pad of each rail
-every 50.112 um in x and in y (half the slice pitch). Centres are given
-from the lower left corner of the die (495.94 x 218.97 um).
+slices' M5 straps through via stacks where an M8 strap crosses them (2,584
+joins a rail). The southernmost VDD row and the northernmost VSS row of M8
+lie outside the slices' M5 pins and have no joins. The chip's grid must
+land 16 um bump pads on the block's M9 straps, one pad of each rail every
+50.112 um in x and in y (half the slice pitch). Centres are given from the
+lower left corner of the die (495.94 x 218.97 um). The LEF shows the M9
+straps only as short pin stubs at the north and south edges and covers the
+rest of M9 with an obstruction, so the strap positions below come from the
+block's DEF and GDS.
 
 .. list-table::
    :header-rows: 1
@@ -42,25 +49,26 @@ from the lower left corner of the die (495.94 x 218.97 um).
    * - VDD
      - 15.660 + 50.112 i, i = 0 to 9
      - 9.261 + 50.112 j, j = 0 to 4
-     - 4.524 + 5.568 k
+     - 4.524 + 5.568 k, k = 0 to 88
    * - VSS
      - 40.716 + 50.112 i, i = 0 to 9
      - 9.261 + 50.112 j, j = 0 to 4
-     - 1.740 + 5.568 k
+     - 7.308 + 5.568 k, k = 0 to 87
 
 The row at y = 109.485 um runs on the middle line of the slices' supply
-straps, and the drop figures hold only with that row in place. Pads in the
-outer rows and columns reach past the block's edge, and only their part
-over the block feeds it. The east VSS column stands 4.2 um inside the
-east edge, so each of its pads feeds two VSS straps, not three, and the
-drop analysis has 145 VSS points against 150 VDD points. A denser or wider
+straps, and the drop figures hold only with that row in place. The east
+VSS column (x = 491.724 um) stands 4.2 um inside the east edge, so its pads
+reach 3.8 um past the block and only their part over the block feeds it.
+Each of those pads feeds two VSS straps, not three, and the drop analysis
+has 145 VSS points against 150 VDD points. No other pad reaches past an
+edge. A denser or wider
 landing does no harm. The top's
 grid stage writes these points (signoff/pdc_cache.power.toml), and the
 top's sign-off feeds its drop analysis there.
 
 The static drop budget of 3% per rail is shared out as 2.0% at the top and
 1.0% inside the slice. The slice's own run reads 0.27% on VDD and 0.28% on
-VSS (run slice_rebuild_53). The top's figure is in the README's table. The
+VSS (the slice's sign-off in release 1.1). The top's figure is in the README's table. The
 chip's own grid and bumps come on top of this.
 
 Clocks
@@ -72,19 +80,25 @@ a reset is low. ``clk`` must also run whenever the ring is used, because
 every ring access ends with a handshake into the ``clk`` domain and does not
 return without it.
 
-The clock insertion inside the block is at most 595 ps to every flop and
-SRAM pin, slices included, measured flat from the clock port. The chip's
-tree should balance the parser's and transport engine's flops to that
-figure. The release 1.1 build reaches 567.9 ps, at
-``u_ingress_tx.lookup_q[37]`` (targets check of its ``make checks``).
+The clock insertion inside the block is at most 595 ps at SS to every flop
+and SRAM pin, slices included, measured flat from the clock port. The
+release 1.1 build reaches 567.9 ps at SS, at ``u_ingress_tx.lookup_q[37]``
+(targets check of its ``make checks``). The chip's tree should balance the
+parser's and transport engine's flops to the port reference register below,
+not to that limit.
 
 Port budgets
 ------------
 
 The hand-off SDC holds these budgets. Delays count from the clock arrival at
-the block's port reference register, whose choice the specification gives.
-Every minimum delay is 0 ps. Outputs are timed into 5 fF, and inputs are
-driven by a ``BUFx2_ASAP7_75t_R``.
+the block's port reference register, the top flop nearest the mean clock
+arrival of the top's flops ("Port budgets and their clock reference" in the
+specification). The register can differ between corners and modes. The
+hand-off SDC is written at SS in the functional mode and names
+``u_freeid.u_queue.slots[112]`` for ``clk`` and ``u_ring.busy_q`` for
+``ring_clk``. Every minimum delay is 0 ps and outputs are timed into 5 fF.
+The block was signed off with its inputs driven by a ``BUFx2_ASAP7_75t_R``,
+which the hand-off SDC leaves out so that the chip sets its own drivers.
 
 .. list-table::
    :header-rows: 1
@@ -122,8 +136,24 @@ driven by a ``BUFx2_ASAP7_75t_R``.
      - 4,000
      - 4,000
 
+The table's scan-port rows hold for ``scan_in`` and ``scan_out``.
+``scan_en`` and ``test_mode`` are held at 0 by case analysis in the
+functional mode and at 1 in the shift mode, so their delays are never
+timed. The shift mode has no capture constraints, so the capture cycle and
+the switch of ``scan_en`` between shift and capture are not timed.
+
 ``rst_n`` and ``ring_rst_n`` are not timed to a clock edge. The SDC bounds
-each to one period of its own clock from the pin, and checks no hold.
+each from the pin with ``set_max_delay -ignore_clock_latency`` and checks no
+hold: ``rst_n`` to 1,176 ps in both modes, and ``ring_rst_n`` to 10 ns.
+Paths between ``clk`` and ``ring_clk`` end in two-flop synchronizers or in
+registers that the handshake holds stable, so they are bounded the same
+way to 1,176 ps with no hold check, in both modes.
+
+Both modes take 35 ps of setup and 8 ps of hold uncertainty on each clock,
+a 5% derate on cells and nets, and another 10% on the top's SRAMs, whose
+views are typical only. The supply is 0.63 V at SS, 0.70 V at TT and
+0.77 V at FF. The top's sign-off reads 135.6 mW at TT on the testbench's
+workload, of which each slice draws 28.3 mW.
 
 Resets
 ------
@@ -233,15 +263,25 @@ Points for the test program:
   synchronizers, so the tester drives ``rst_n`` and ``ring_rst_n`` directly
   and must hold them high while shifting.
 - Synchronizer flops are not in any chain.
+- The scan flop (``SDFHx1``) has only an inverted output, so a chain of odd
+  length inverts its data. Chains 0, 3 and 7 invert, and the others do
+  not.
+- The hand-off has no file that lists the flops of each chain in order.
+  The slice's chains are stitched after placement and reordered by the
+  clock tree step, and the order is in the placement and tree logs only.
 
 Hand-off views
 --------------
 
-``make`` builds the views of both levels into the build folder. The
-Liberty corners are SS (``slow``), TT (``typical``) and FF (``fast``),
-each written in a session of its own. The SDC of each mode is kept in
-``constraints/``, and the views step writes the functional one as the tool
-reads it back.
+``make slice-final slice-views cache-final cache-views`` builds the views
+of both levels into the build folder, and ``make signoff`` builds them from
+a clean checkout before it runs sign-off. Plain ``make`` runs the CI steps
+only. The Liberty corners are SS (``slow``), TT (``typical``) and FF
+(``fast``), each written in a session of its own. The supply pins are
+POWER and GROUND pins in the LEF, but plain inputs in the Liberty views,
+and the netlists hold no supply ports. The SDC of each mode is kept in
+``constraints/``, and the views step writes the functional one at SS as the
+tool reads it back, without the driving cells.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +324,11 @@ reads it back.
 
 The source SDC files in ``constraints/`` read ``/opt/signoff/sdc.tcl`` to
 find the port reference register. The SDC written by the views step names
-that register directly and stands alone.
+that register directly and stands alone. The shift mode has no such
+written copy, so its SDC needs that file, and the folders also hold
+``pdc_cache.CORNER.sdc`` and ``abstract/pdc_slice.CORNER.sdc``, which are
+the source SDC without the driving cells, used to write each corner's
+Liberty, and not hand-off files.
 
 What is not signed off
 ----------------------

@@ -401,8 +401,8 @@ Where requests meet
 -------------------
 
 The requests of one port take effect in acceptance order. Between the two
-ports the order is free, because either port can wait at edge 2 while the
-other goes on. For any one context, and for any one set, the effect is that
+ports the order is free, because either port can wait for a map read, a
+credit or an ID while the other goes on. For any one context, and for any one set, the effect is that
 of some serial order that keeps each port's own order. Reclaim's free-way
 commands join that order like requests of a third port. The tables below
 give the outcome for each place where requests can meet. Where a row says

@@ -49,8 +49,8 @@ every functional register can become a scan flop.
    * - ``rst_n``
      - 16 ``clk`` cycles
      - ingress, reverse-map engine, steering credits, free IDs, reclaim,
-       response registers, the slices' queues and pipelines, and the core
-       side of every ring node
+       response registers, the slices' queues and pipelines, every counter
+       and the scratch register, and the core side of every ring node
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - the ring side of every ring node and the ring input control
@@ -71,8 +71,10 @@ After ``rst_n`` is released, the core initializes:
   with both entries invalid and their generations advanced by one, two
   cycles a word, about 4,100 cycles in all.
 
-``req_rx_ready`` and ``req_tx_ready`` stay low from reset until all of this
-is done. Context macros are not cleared, because a context word is only read
+``req_rx_ready`` and ``req_tx_ready`` stay low from reset until the map
+sweep and the bitmap fill are done. The ready logic does not wait for the
+slices' 256-cycle tag clear, and a slice drops lane words that reach it
+while it clears. This is safe only because the map sweep takes far longer. Context macros are not cleared, because a context word is only read
 behind a non-free way slot.
 
 A reset of the core alone forgets every context. Because the reverse-map
@@ -336,8 +338,8 @@ to ``revmap0`` when both or neither have one.
 A create's response reaches the top at edge 15, and the transport engine
 may send a local request with the new ID from edge 16, before the create's
 write has landed. A local read whose index equals that of a queued or running
-create therefore takes its entry from the youngest such create and not from
-the macro.
+create therefore takes its entry from that create and not from the macro.
+At most one create of an index can be pending, so the match is unique.
 Without this, the read could find the old location and answer ``STALE`` for a
 live context.
 
@@ -349,8 +351,9 @@ The top holds 16 credits for each slice, one for each queue entry. A lane
 request takes a credit of its slice at edge 3, and the lane response that it
 causes returns it. A request whose slice has no credit waits at edge 2.
 
-A close request also waits at edge 2 while the 16-entry reclaim queue could
-not hold a notice from every close in flight.
+A close request also waits at edge 2 unless the closes in flight and the
+notices waiting in the 16-entry reclaim queue number 12 or fewer, which
+keeps four places of the queue free.
 
 The reclaim engine's free-way commands use the lanes too, with credits. A
 command takes lane B in a cycle where the transmit port has no request ready
@@ -368,12 +371,12 @@ running. This is safe because an index in the bitmap has no create or clear
 pending (see "Reclaim"). The refill reads the next row only after its masked
 clear has been written, so one free bit is never taken twice. Bit sets from
 completions, up to two a cycle, are queued and share the write port with the
-refill's clear. The
-refill gives one ID every two cycles while the map is idle, and about one
-every four cycles under a long run of creates, since each create also takes
-a map read and write.
+refill's clear. The refill gives one ID a cycle while the map is idle, and
+about one every four cycles under a long run of creates, since each create
+also takes a map read and write.
 
-At most eight IDs are out of the bitmap and not yet written into the map, so
+At most eight IDs are out of the bitmap and not yet taken by a create's map
+read, so
 an ID that comes back unused in a lane response always fits into the queue,
 and the map operation queue needs at most nine entries (eight creates and a
 clear).
@@ -395,7 +398,9 @@ the completion could set the free bit while the clear still waits behind
 creates, and the refill would read the old generation and issue the same ID
 again. The slice frees the way only if it is still closing with the same
 local ID.
-A completion without the freed flag returns nothing to the pool.
+A completion without the freed flag returns nothing to the pool. At most
+four free-way commands are outstanding, and each takes a credit of its
+slice like a request.
 
 Response ports
 ~~~~~~~~~~~~~~
@@ -423,8 +428,8 @@ is 7-2k cycles after its station captured it, so that every slice answers at
 the same latency. The queue issues in order. An issue follows the previous
 one by exactly two cycles or by four or more, never three, because the
 previous lookup writes back on the third edge. A request that falls due
-there waits one cycle. Issue also stops while the response holding register
-is full.
+there waits one cycle. Issue also stops while the first of the two entries
+of the response holding register holds a response.
 
 Lookup and update
 ~~~~~~~~~~~~~~~~~
@@ -505,9 +510,9 @@ The requests of one port reach each slice in the order of acceptance, and a
 slice processes its requests in the order they arrive, lane A ahead of lane B
 in one cycle. Two requests of one port to one context therefore take effect
 in acceptance order. Between the ports the order is free. A request can wait
-at edge 2 for a credit, a map operation or an ID while the other port goes
-on, and a close can wait for room in the reclaim queue. Responses of
-different slices can leave in any order, and a response can
+before edge 1 for its map read, or at edge 2 for a credit or an ID, while
+the other port goes on, and a close can wait for room in the reclaim queue.
+Responses of different slices can leave in any order, and a response can
 leave on either lane, so a user matches responses by request tag.
 
 Workload
@@ -554,9 +559,11 @@ addressed to no node.
 The registers live in the ``clk`` domain. A node reaches them through a
 four-phase request and acknowledge handshake, with the address and data held
 stable while the request is high. The node answers status 2 when its core is
-in reset, and abandons a handshake whose core enters reset. Before starting a
-handshake it waits for the acknowledge to be low, so a handshake cut short
-by either reset ends cleanly. A write answered with status 2 may or may not
+in reset, and abandons a handshake whose core enters reset. It takes a
+packet only while the acknowledge of its previous handshake is low, and
+refuses one that arrives earlier with status 2, so a handshake cut short by
+either reset ends cleanly. At the specified clocks the acknowledge is low
+again before the next packet can reach the node. A write answered with status 2 may or may not
 have taken effect, because a core reset that ends within about two cycles of
 the request lets the handshake finish. A write cut short by a ring reset may
 or may not have taken effect.
@@ -623,8 +630,9 @@ synthesis and the first global route.
      - Contents
    * - slice
      - 91.80 x 214.65
-     - five macros in two rows, the lookup pipeline in a 38 um middle band,
-       stations in the west and east strips, utilization 53.0% placed
+     - five macros in two rows, a 38 um middle band between them, edge
+       strips for the pins, utilization 53.0% placed. The placer puts the
+       logic, and most station flops end east of the macros
    * - top die
      - 495.94 x 218.97
      - top region of 86.62 um, four slices, five channels

@@ -97,6 +97,34 @@ level then passed on the RTL and both netlists (run tb_interface).
      - 17 of 20
      - 99.6%, 98.4%
 
+Specification and integration notes
+-----------------------------------
+
+We then read the specification's functional sections against the RTL and
+the flow scripts, and the integration notes against the constraints, the
+hand-off views, the top's DEF, the grid script and the scan logs of release
+1.1. Corrections:
+
+- The ID refill gives one ID a cycle while the map is idle, not one every
+  two. A close waits while more than 12 closes and notices are pending,
+  which keeps four reclaim-queue places free. Issue stops while the first
+  holding entry is full. A local request waits for its map read before edge
+  1. A node refuses a packet with status 2 while its previous acknowledge is
+  high, rather than waiting.
+- The slice outline's description no longer puts the stations in the edge
+  strips, since the placer does not.
+- The integration notes now give the VSS strap positions from the DEF (no
+  strap at 1.740 um), the two M8 rows without joins, the LEF's partial
+  obstructions on M1 to M7 (so the chip must add a blockage), the port
+  reference registers that the hand-off SDC names and that the chip's tree
+  should balance to, the reset and crossing bounds of both modes, the
+  uncertainty, derates, supply voltages and power, the inverting scan
+  chains, the make targets that build the views, and the SDC files in the
+  hand-off folders that are not hand-off files.
+
+The shift mode has no capture constraints, and the hand-off has no scan
+order file. Both are listed in the notes and not added.
+
 Not checked
 -----------
 
