@@ -21,9 +21,7 @@ build, whose die is 495.94 x 218.97 um.
 
 Signals route inside the block up to M7, and M6 and M7 are used over the
 whole row, so chip signals must go around the block. M8 and M9 carry only
-the block's supply. The LEF blocks M8 and M9 whole but M1 to M7 only where
-the block has shapes, so the chip must place its own routing blockage on M1
-to M7 over the block.
+the block's supply. The LEF obstructs every layer over the whole die.
 
 Supply connection
 -----------------

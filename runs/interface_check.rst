@@ -114,13 +114,19 @@ hand-off views, the top's DEF, the grid script and the scan logs of release
 - The slice outline's description no longer puts the stations in the edge
   strips, since the placer does not.
 - The integration notes now give the VSS strap positions from the DEF (no
-  strap at 1.740 um), the two M8 rows without joins, the LEF's partial
-  obstructions on M1 to M7 (so the chip must add a blockage), the port
+  strap at 1.740 um), the two M8 rows without joins, the port
   reference registers that the hand-off SDC names and that the chip's tree
   should balance to, the reset and crossing bounds of both modes, the
   uncertainty, derates, supply voltages and power, the inverting scan
   chains, the make targets that build the views, and the SDC files in the
   hand-off folders that are not hand-off files.
+
+The top's LEF obstructed M1 to M7 only where the block has shapes (about
+15% of M6 and 8% of M7), so a chip router could have crossed the block
+there. The views step now writes it with ``-bloat_occupied_layers``, as the
+slice's is written, and every layer is obstructed over the whole die. The
+other hand-off views came out as before (``make cache-views`` on the
+working build).
 
 The shift mode has no capture constraints, and the hand-off has no scan
 order file. Both are listed in the notes and not added.

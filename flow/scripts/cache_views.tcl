@@ -36,7 +36,7 @@ read_spef $handoff/pdc_cache.$corner.spef
 # VIEWS
 write_timing_model -library_name pdc_cache_$corner $handoff/pdc_cache.$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef $handoff/pdc_cache.lef
+  write_abstract_lef -bloat_occupied_layers $handoff/pdc_cache.lef
   write_verilog $handoff/pdc_cache.v
   write_sdc -no_timestamp $handoff/pdc_cache.sdc
 }
