@@ -264,9 +264,12 @@ Points for the test program:
 - The scan flop (``SDFHx1``) has only an inverted output, so a chain of odd
   length inverts its data. Chains 0, 3 and 7 invert, and the others do
   not.
-- The hand-off has no file that lists the flops of each chain in order.
-  The slice's chains are stitched after placement and reordered by the
-  clock tree step, and the order is in the placement and tree logs only.
+- ``make scan-shift`` writes every chain of both levels, stage by stage
+  from the scan input to the scan output, to
+  ``build/scratch/checks/scan_shift/scan_order.txt``. A top chain lists the
+  four slice segments and then the top's flops. The slice's chains are
+  stitched after placement and reordered by the clock tree step, so the
+  order holds only for the build that it was traced on.
 
 Hand-off views
 --------------

@@ -128,8 +128,11 @@ slice's is written, and every layer is obstructed over the whole die. The
 other hand-off views came out as before (``make cache-views`` on the
 working build).
 
-The shift mode has no capture constraints, and the hand-off has no scan
-order file. Both are listed in the notes and not added.
+The hand-off had no scan order file. The chain trace of ``make
+scan-shift`` now also writes the stages of every chain in order
+(``scan_order.txt``), and its run on the working build gave the same
+lengths and inversions as before. The shift mode has no capture
+constraints. That is listed in the notes and not added.
 
 Not checked
 -----------

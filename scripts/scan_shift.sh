@@ -52,7 +52,7 @@ models=("$work/cells.v" scripts/scan_shift_icg.sv models/*.sv)
 python3 scripts/scan_chains.py --cells "${models[@]}" --netlist "$work/pdc_slice.v" \
   --top pdc_slice --plusargs "$work/pdc_slice.plusargs"
 python3 scripts/scan_chains.py --cells "${models[@]}" --netlist "$work/pdc_slice.v" "$work/pdc_cache.v" \
-  --top pdc_cache --plusargs "$work/pdc_cache.plusargs" > "$work/trace_cache.log" \
+  --top pdc_cache --plusargs "$work/pdc_cache.plusargs" --order "$work/scan_order.txt" > "$work/trace_cache.log" \
   || { grep FAIL "$work/trace_cache.log"; exit 1; }
 grep '^pdc_cache' "$work/trace_cache.log"
 
