@@ -52,7 +52,7 @@ runs/slice_slew_eco.rst and runs/top_fanout_and_branches.rst.
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 and 17 (27 and 16 by the main bench alone), top 27 and 17 | function runs tb_interface on the current bench (runs/interface_check.rst) |
 | Coverage | 90% of lines and branches | slice 100% and 99.5% (99.1% and 97.4% by the main bench alone), top 99.6% and 98.4% | function runs tb_interface on the current bench (runs/interface_check.rst) |
 | Scan shift | every chain shifts intact | 8 chains at each level pass | `make checks` |
-| CI time | 20 minutes | 12.9 min on a clean clone of commit 3549de8 at 8 threads, 17.0 min at 6 threads beside the release 1.1 run (lanes in runs/ci_lanes.rst) | `.ci/run` |
+| CI time | 20 minutes | 12.9 min on a clean clone of commit 3549de8 at 8 threads, 14.2 min on commit 7539199 at 8 threads beside a top sign-off run (lanes in runs/ci_lanes.rst) | `.ci/run` |
 
 ## Layout of the repository
 
@@ -99,7 +99,7 @@ floorplan check on both levels. Other targets:
 | `make slice-final`, `make slice-views` | the slice's GDS, and its LEF, Liberty, netlist, SPEF and SDC |
 | `make cache-route`, `make cache-eco` | the routed top, then two timing ECO rounds on the routed database |
 | `make cache-final`, `make cache-views` | the routed top with the slices' GDS merged, and its LEF, Liberty, netlist, SPEF and SDC |
-| `make checks` | scan shift simulation, flat timing, the own targets and the n-well tap trace of the merged top |
+| `make checks` | scan shift simulation (which also writes the order of every chain), flat timing, the own targets and the n-well tap trace of the merged top |
 | `make slice-placed-views` | LEF and Liberty of the placed slice, for CI's early check of the top |
 | `make bus-layers` | the routed layer of every bus stretch and the pin table, written to doc/bus_layers.rst |
 | `make cache-power-sources` | copies the bump feed points that the top's grid stage writes to signoff/pdc_cache.power.toml |
@@ -134,7 +134,12 @@ file and the flat clock insertion (runs/top_fanout_and_branches.rst).
 After release 1.0, the top's M8 strap pairs were spaced to the deck's
 M8.S.8 and the plan's drop shares redone for the current outline
 (runs/m8_pair_spacing.rst), and the benches were extended to catch four
-more mutants (runs/mutant_survivors.rst).
+more mutants (runs/mutant_survivors.rst). Later the interface
+description, the specification and the integration notes were read against
+the RTL, constraints and hand-off views and corrected, the testbench's
+reset bounds were tightened to the description's, the top's LEF now
+obstructs every layer, and the scan trace writes the order of every chain
+(runs/interface_check.rst).
 
 ## Open items
 
