@@ -167,6 +167,10 @@ obstructs every layer, and the scan trace writes the order of every chain
   routed globally with no overflow, but the incremental route after timing
   repair did not end in 35 minutes and was stopped
   (runs/slice_outline_53.rst).
+- Capture timing: sign-off times the functional and shift modes that the
+  specification's limits define. The capture cycle (`scan_en` low with
+  `test_mode` high) and the switch of `scan_en` between shift and capture
+  are timed in neither, as the integration notes say.
 - Unknown values after power-up: the reverse map's initialization clears
   each entry's valid bit and keeps its slice, set and way. A local request
   naming an index that has never been created since power-up steers by
