@@ -49,8 +49,8 @@ runs/slice_slew_eco.rst and runs/top_fanout_and_branches.rst.
 | Power on the workload, slice | | 28.3 mW at TT (est.) | slice sign-off |
 | Power on the workload, top | | 135.6 mW at TT for the whole block (est.) | top sign-off |
 | IR drop, both levels | at most 3.0% | 1.87% (top 1.59% plus slice 0.28%) | `make checks` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 and 17 (27 and 16 by the main bench alone), top 27 and 17 | function runs tb_interface on the current bench (runs/interface_check.rst) |
-| Coverage | 90% of lines and branches | slice 100% and 99.5% (99.1% and 97.4% by the main bench alone), top 99.6% and 98.4% | function runs tb_interface on the current bench (runs/interface_check.rst) |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 and 17 (27 and 16 by the main bench alone), top 27 and 17 | function runs tb_interface on the testbench of commit e66deb5 (runs/interface_check.rst) |
+| Coverage | 90% of lines and branches | slice 100% and 99.5% (99.1% and 97.4% by the main bench alone), top 99.6% and 98.4% | function runs tb_interface on the testbench of commit e66deb5 (runs/interface_check.rst) |
 | Scan shift | every chain shifts intact | 8 chains at each level pass | `make checks` |
 | CI time | 20 minutes | 12.9 min on a clean clone of commit 3549de8 at 8 threads, 14.2 min on commit 7539199 at 8 threads beside a top sign-off run (lanes in runs/ci_lanes.rst) | `.ci/run` |
 
