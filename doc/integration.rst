@@ -136,9 +136,23 @@ which the hand-off SDC leaves out so that the chip sets its own drivers.
 
 The table's scan-port rows hold for ``scan_in`` and ``scan_out``.
 ``scan_en`` and ``test_mode`` are held at 0 by case analysis in the
-functional mode and at 1 in the shift mode, so their delays are never
-timed. The shift mode has no capture constraints, so the capture cycle and
-the switch of ``scan_en`` between shift and capture are not timed.
+functional mode and at 1 in the shift mode, so sign-off never times their
+delays. The specification defines no capture mode. Our flat timing check
+(``make flat-timing``) times one at the shift period: the shift mode's
+constraints with ``scan_en`` free, so that the functional and scan inputs
+of every flop are timed at 10 ns and ``scan_en`` reaches every SE pin with
+4,000 ps of input delay against each shift clock. That covers a capture
+cycle at the shift clock and the switch of ``scan_en`` on either side of
+it. The worst hold at a switching SE pin is 6.3 ps at FF, at a flop of the
+top's transmit ingress (runs/flat_test_modes.rst). At-speed capture at the
+functional clock is timed nowhere.
+
+OpenSTA passes no clock through an ``ICGx1_ASAP7_75t_R`` whose SE pin is
+held at 1, and times nothing at the registers behind it. The flat check
+therefore holds only the scan flops' SE pins at 1 in the shift mode, and
+the queue's clock gates take ``scan_en`` as data. An OpenSTA session that
+reads the shift SDC as it stands leaves the queue entries of every slice
+untimed (8,064 flops at the top).
 
 ``rst_n`` and ``ring_rst_n`` are not timed to a clock edge. The SDC bounds
 each from the pin with ``set_max_delay -ignore_clock_latency`` and checks no

@@ -245,6 +245,15 @@ and FF loaded together, and the routed row uses extracted parasitics.
      - 0 (slice), not recorded (top)
      - 0 (router)
      - 3,541 slice, 2,940 top
+   * - flat_test_modes
+     - both levels, 91.80 x 214.65 and 495.94 x 218.97
+     - flat timing on the hand-off views, func, shift and capture
+     - +5.4 (func, SS)
+     - 0
+     - +5.4 (FF, every mode)
+     - not run
+     - not run
+     - not recorded
    * - lvs_wells
      - top, 495.94 x 218.97
      - sign-off lvs alone on the working build equal to release 1.1

@@ -73,3 +73,13 @@ its place. One difference between the levels was seen and not tried: the
 slice uses ``TAPCELL_ASAP7_75t_L`` (LVT is its first flavour) and the top
 ``TAPCELL_ASAP7_75t_R``. We did not change either, because the slice is
 signed off and a new tap master would mean a new slice build.
+
+Tried again
+-----------
+
+After sign-off's guide for closing timing and layout changed, the item was
+run once more, ``signoff run signoff/pdc_cache.toml --only lvs`` (signoff
+1.6d) on the same working build, with a fresh output folder. It gave the
+same line, ``fail wells: 2208 n-wells reach no tap``, with the same first
+markers (241.164, 109.62 um and on) and the same note that ``pdc_slice`` is
+traced to its pins and not checked inside. The row stays ``tool:``.

@@ -133,7 +133,48 @@ proc top_port_reference {clock} {
 # The top's SDC holds for the whole row. Its clocks are propagated once
 # both levels have their trees.
 set ::flat_port_reference top_port_reference
-read_sdc constraints/pdc_cache.$mode.sdc
+set constraints_dir [expr {[info exists ::env(FLAT_CONSTRAINTS)] ? $::env(FLAT_CONSTRAINTS) : "constraints"}]
+set sdc_mode [expr {$mode eq "capture" ? "shift" : $mode}]
+read_sdc $constraints_dir/pdc_cache.$sdc_mode.sdc
 if {$::env(CLOCK_TREE)} {
   set_propagated_clock [all_clocks]
+}
+
+# SCAN ENABLE
+# OpenSTA passes no clock through an ICGx1 whose SE pin is held at 1, and
+# times nothing launched or captured by the registers behind it. The shift
+# mode therefore holds scan_en at 1 on the scan flops' SE pins alone, and the
+# clock gates take scan_en as data within its port budget. The capture mode
+# is the shift mode's constraints with scan_en free: both the functional and
+# the scan inputs of every flop are timed at the shift period, and scan_en
+# with its port budget reaches every SE pin, which times its switch between
+# shift and capture.
+proc scan_enable_pins {kind} {
+  set found {}
+  foreach pin [get_pins -hierarchical */SE] {
+    set gate [string match ICG* [get_property [$pin instance] ref_name]]
+    if {($kind eq "gates") == $gate} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+if {$mode in {shift capture}} {
+  unset_case_analysis [get_ports scan_en]
+}
+if {$mode eq "shift"} {
+  set_case_analysis 1 [scan_enable_pins flops]
+}
+# The shift constraints time scan_en against clk alone, which would bound
+# its paths into ring_clk flops by the crossing limit of one core period.
+# The tester drives scan_en in step with both shift clocks, so in the
+# capture mode it takes the same port budget against ring_clk, and each
+# clock's launch counts only toward its own flops.
+if {$mode eq "capture"} {
+  set scan_en_delay [expr {0.4 * [get_property [get_clocks ring_clk] period]}]
+  set ring_reference [$::flat_port_reference ring_clk]
+  set_input_delay {*}$ring_reference -max $scan_en_delay -add_delay [get_ports scan_en]
+  set_input_delay {*}$ring_reference -min 0 -add_delay [get_ports scan_en]
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+  set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 }

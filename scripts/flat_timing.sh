@@ -18,7 +18,7 @@ source "$work/flat.env"
 # Sessions of one mode run side by side, each on one thread.
 status=0
 logs=()
-for mode in ${FLAT_MODES:-func shift}; do
+for mode in ${FLAT_MODES:-func shift capture}; do
   for corner in SS FF; do
     logs+=("$work/$mode.$corner.log")
     CORNER=$corner MODE=$mode FLAT_WORK=$work PARASITICS=$PARASITICS CLOCK_TREE=$CLOCK_TREE \
@@ -28,7 +28,7 @@ for mode in ${FLAT_MODES:-func shift}; do
     wait -n || status=1
   done
   for corner in SS FF; do
-    grep -E '^(parasitics|wires|reference|flat|budget|PASS|FAIL|Error)' "$work/$mode.$corner.log" || true
+    grep -E '^(parasitics|wires|registers|reference|flat|budget|PASS|FAIL|Error)' "$work/$mode.$corner.log" || true
     grep -q "^PASS flat timing $mode $corner" "$work/$mode.$corner.log" || status=1
   done
 done
@@ -54,11 +54,11 @@ awk '
     value[hop, session " " kind] = $6
   }
   END {
-    print "hop,func setup SS,func hold FF,shift setup SS,shift hold FF"
-    split("func SS setup,func FF hold,shift SS setup,shift FF hold", columns, ",")
+    print "hop,func setup SS,func hold FF,shift setup SS,shift hold FF,capture setup SS,capture hold FF"
+    split("func SS setup,func FF hold,shift SS setup,shift FF hold,capture SS setup,capture FF hold", columns, ",")
     for (i = 1; i <= hops; i++) {
       line = order[i]
-      for (j = 1; j <= 4; j++) {
+      for (j = 1; j <= 6; j++) {
         key = order[i] SUBSEP columns[j]
         line = line "," ((key in value) ? value[key] : "-")
       }
@@ -71,4 +71,4 @@ column -t -s, "$work/hops.csv" | sed 's/^/  /'
 if [ $status != 0 ]; then
   fail "see $work/*.log"
 fi
-echo "PASS flat timing: both modes at SS and FF"
+echo "PASS flat timing: func, shift and capture at SS and FF"

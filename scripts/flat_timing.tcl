@@ -29,6 +29,30 @@ if {[llength $unwired]} {
   incr failures
 }
 
+# TIMED REGISTERS
+# Every scan flop's scan input must have a setup path, since in every mode
+# the chain's previous flop or a scan port drives it. A flop whose clock the
+# constraints stop at a clock gate has none.
+set scan_inputs 0
+set untimed {}
+foreach pin [get_pins -hierarchical */SI] {
+  if {![string match SDFH* [get_property [$pin instance] ref_name]]} {
+    continue
+  }
+  incr scan_inputs
+  set slack [get_property $pin slack_max]
+  if {$slack eq "INF" || abs($slack) > 1e6} {
+    lappend untimed [get_full_name $pin]
+  }
+}
+puts "registers: [llength $untimed] of $scan_inputs scan flops without a timed scan input"
+if {!$scan_inputs || [llength $untimed]} {
+  if {[llength $untimed]} {
+    puts "  for example [lrange $untimed 0 2]"
+  }
+  incr failures
+}
+
 # WHOLE ROW
 set setup_wns [ps [sta::worst_slack_cmd max]]
 set setup_tns [ps [sta::total_negative_slack_cmd max]]
@@ -111,7 +135,7 @@ foreach pair $pairs {
 # setup uncertainty and its output delay. Both count from the mean clock
 # latency at the slice's own registers. Ports without a timed path (the
 # tied east inputs of the last slice) are left out.
-set sdc_text [read [open constraints/pdc_slice.$mode.sdc]]
+set sdc_text [read [open $constraints_dir/pdc_slice.$sdc_mode.sdc]]
 set sdc_values {}
 foreach {match name value} [regexp -all -inline -line {^set (\w+) (\d+)\s*$} $sdc_text] {
   dict set sdc_values $name $value

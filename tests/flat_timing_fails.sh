@@ -32,3 +32,26 @@ if ! grep -qE "^budget u_slice1 e_req_a\[\*\] output: .* OVER" "$work/check.log"
   exit 1
 fi
 echo "the flat timing check failed on the broken parasitics, as it should"
+
+# CLOCK GATES HELD IN SHIFT MODE
+# A copy of the constraints holds every SE pin at 1, the clock gates' too,
+# as the shift mode's case value on scan_en would. OpenSTA then passes no
+# clock through the gates, so the registers behind them must show as
+# untimed.
+mkdir -p "$work/constraints"
+cp constraints/*.sdc "$work/constraints/"
+cat >> "$work/constraints/pdc_cache.shift.sdc" <<'SDC'
+set_case_analysis 1 [get_pins -hierarchical */SE]
+SDC
+if FLAT_CONSTRAINTS=$work/constraints FLAT_WORK=$work/gates \
+    FLAT_MODES=shift scripts/flat_timing.sh > "$work/gates.log" 2>&1; then
+  tail -20 "$work/gates.log"
+  echo "the flat timing check passed with the clock gates held"
+  exit 1
+fi
+grep -E "^(registers|FAIL)" "$work/gates.log"
+if ! grep -qE "^registers: [1-9][0-9]* of [0-9]+ scan flops without a timed scan input" "$work/gates.log"; then
+  echo "the flat timing check failed, but not on the untimed registers"
+  exit 1
+fi
+echo "the flat timing check failed on the held clock gates, as it should"

@@ -23,15 +23,24 @@ foreach line [split $sdc_log "\n"] {
 
 # EVERY ENDPOINT CONSTRAINED
 # OpenSTA passes no clock through an ICG whose SE is held at 1, so in shift
-# mode the queue's gated flops read as unclocked here. That mode is judged
-# by sign-off alone.
-if {$mode eq "func"} {
-  utl::teeStringBegin
-  check_setup -verbose -unconstrained_endpoints -no_output_delay -no_clock -multiple_clock -loops -generated_clocks
-  set setup_log [string trim [utl::teeStringEnd]]
-  if {$setup_log ne ""} {
-    fault "$mode check_setup is not clean"
+# mode the queue's gated flops would read as unclocked here. The shift mode's
+# case value on scan_en is therefore moved to the scan flops' SE pins, and
+# the clock gates take scan_en as data within its port budget.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set flop_enables {}
+  foreach pin [get_pins -hierarchical */SE] {
+    if {![string match ICG* [get_property [$pin instance] ref_name]]} {
+      lappend flop_enables $pin
+    }
   }
+  set_case_analysis 1 $flop_enables
+}
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -no_output_delay -no_clock -multiple_clock -loops -generated_clocks
+set setup_log [string trim [utl::teeStringEnd]]
+if {$setup_log ne ""} {
+  fault "$mode check_setup is not clean"
 }
 
 # MACROS

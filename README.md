@@ -34,7 +34,7 @@ runs/slice_slew_eco.rst and runs/top_fanout_and_branches.rst.
 | Hold at FF, slice | not negative | +10.3 ps (est.) | slice sign-off |
 | Hold at FF, top | not negative | +5.4 ps (est.) | top sign-off |
 | Slew, capacitance and fanout | 320 ps data, 60 ps clock pins at TT | slew and capacitance pass at both levels; fanout is not judged, because neither Liberty nor the SDC limits it | both sign-off runs |
-| Flat timing | setup and hold not negative, both modes, SS and FF | passes in both modes at SS and FF | `make checks` |
+| Flat timing | setup and hold not negative, both modes, SS and FF | passes in the func and shift modes at SS and FF with every scan flop timed, and in a capture mode at the shift clock | `make checks` on the working build equal to release 1.1 (runs/flat_test_modes.rst) |
 | Throughput, uniform peers | at least 1.5 requests a cycle | 1.559 | bench `+test=workload` |
 | Uncontended latency | at most 16 cycles, equal for all slices | 16, spread 0 in RTL, and 16, spread 0 on the final top netlist | bench `+test=latency`, gate-level run of the top's sign-off |
 | Clock insertion, flat | at most 595 ps to every flop and SRAM pin | 567.9 ps at `u_ingress_tx.lookup_q[37]` | `make checks` |
@@ -139,7 +139,11 @@ description, the specification and the integration notes were read against
 the RTL, constraints and hand-off views and corrected, the testbench's
 reset bounds were tightened to the description's, the top's LEF now
 obstructs every layer, and the scan trace writes the order of every chain
-(runs/interface_check.rst).
+(runs/interface_check.rst). Flat timing found that OpenSTA left the
+registers behind the queue's clock gates untimed in the shift mode, because
+the mode holds their SE pins at 1. The shift mode now holds only the scan
+flops' SE pins, the check fails on any scan flop without a timed scan
+input, and a capture mode was added (runs/flat_test_modes.rst).
 
 ## Open items
 
@@ -167,10 +171,11 @@ obstructs every layer, and the scan trace writes the order of every chain
   routed globally with no overflow, but the incremental route after timing
   repair did not end in 35 minutes and was stopped
   (runs/slice_outline_53.rst).
-- Capture timing: sign-off times the functional and shift modes that the
-  specification's limits define. The capture cycle (`scan_en` low with
-  `test_mode` high) and the switch of `scan_en` between shift and capture
-  are timed in neither, as the integration notes say.
+- At-speed capture: sign-off times the functional and shift modes that the
+  specification's limits define. Our flat timing adds a capture mode at the
+  shift clock, with `scan_en` free, which times the capture cycle and the
+  switch of `scan_en` (runs/flat_test_modes.rst). Capture at the
+  functional clock is timed nowhere.
 - Unknown values after power-up: the reverse map's initialization clears
   each entry's valid bit and keeps its slice, set and way. A local request
   naming an index that has never been created since power-up steers by
