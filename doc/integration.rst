@@ -12,8 +12,8 @@ Pins
 ----
 
 Every signal pin is on the west edge, on M4, grouped by interface. The table
-is generated from the routed top (``make bus-layers``) of the release 1.1
-build, whose die is 495.94 x 218.97 um.
+is generated from the routed top (``make bus-layers``) of the current
+build (run lane_turns), whose die is 495.94 x 218.97 um.
 
 .. include:: bus_layers.rst
    :start-after: Signal pins of the top, by edge and layer.
@@ -80,8 +80,8 @@ return without it.
 
 The clock insertion inside the block is at most 595 ps at SS to every flop
 and SRAM pin, slices included, measured flat from the clock port. The
-release 1.1 build reaches 567.9 ps at SS, at ``u_ingress_tx.lookup_q[37]``
-(targets check of its ``make checks``). The chip's tree should balance the
+current build reaches 576.5 ps at SS, at the read clock pin of
+``u_freemap.u_macro`` (targets check of ``make checks``, run lane_turns). The chip's tree should balance the
 parser's and transport engine's flops to the port reference register below,
 not to that limit.
 
@@ -164,7 +164,7 @@ way to 1,176 ps with no hold check, in both modes.
 Both modes take 35 ps of setup and 8 ps of hold uncertainty on each clock,
 a 5% derate on cells and nets, and another 10% on the top's SRAMs, whose
 views are typical only. The supply is 0.63 V at SS, 0.70 V at TT and
-0.77 V at FF. The top's sign-off reads 135.6 mW at TT on the testbench's
+0.77 V at FF. The top's sign-off reads 135.7 mW at TT on the testbench's
 workload, of which each slice draws 28.3 mW.
 
 Resets

@@ -181,7 +181,12 @@ slice in the same cycle:
   delay a local request's map read,
 - waits for a slice credit, a local ID or the slice's holding register.
 
-Under contention a response comes later but is never dropped.
+Under contention a response comes later but is never dropped. The two
+request ports take turns at a slice's last credit and at the last free ID,
+so one port cannot hold the other off a slice. A request that competes with
+the other port for a busy slice is answered at most 51 cycles after it was
+accepted, as long as the slices east of it send no responses and no reclaim
+is under way (specification, "Steering and credits").
 
 Reset at the ports
 ------------------
@@ -489,12 +494,25 @@ entry holds, valid or not, and the slice compares all 16 bits of the ID.
        set and way stay unknown. Such a request then gets no response and
        leaves the slice credits unknown.
 
-How long a reclaim takes depends on the notices queued ahead of it, the
-map operations ahead of its clear, and lane B, which a free-way command
-takes from the transmit port after waiting at most 8 cycles. No worst case
-has been derived. The testbench holds the design to this: with the transmit
-port saturated and three closes accepted on consecutive cycles, a create
-accepted 150 ``clk`` cycles after the first close finds the freed way.
+A reclaim ends when the ID's bit is set in the free bitmap, which RECLAIMED
+counts, and the slice frees the way a few cycles before that. With no
+other reclaim under way, the bit is set at most 104 ``clk`` cycles after a
+close by key was accepted, whatever the two request ports send, and 35
+cycles after it when both ports are otherwise idle. Map writes of creates
+queued ahead of the clear can add up to 17 cycles, and a close by local ID
+can also wait for its map read. At most 16 notices wait at once, and the
+last of them has its bit set at most 253 cycles after it entered the queue.
+These figures hold in slices 2 and 3, and in slices 0 and 1 while no slice
+east of them sends a response. A slice that keeps a response in its
+holding register issues more slowly, and no bound is given for reclaims in
+it.
+
+The testbench holds the design to two cases. With the transmit port
+saturated and three closes accepted on consecutive cycles, a create
+accepted 150 ``clk`` cycles after the first close finds the freed way. With
+the receive port keeping the slice full, no lookup answers ``CLOSING`` 69 or
+more cycles after the notice, and a create accepted 69 cycles after it
+finds the freed way.
 
 The generation has four bits. A local ID kept while its index's generation
 advances 16 times (once per reclaim and once per core reset) names the

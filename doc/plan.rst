@@ -359,6 +359,29 @@ The reclaim engine's free-way commands use the lanes too, with credits. A
 command takes lane B in a cycle where the transmit port has no request ready
 at edge 2, or else after the command has waited 8 cycles.
 
+The lanes take turns at a scarce resource. Lane A goes first at edge 2, and
+lane B gets the credit and the free ID that lane A leaves. Once lane A has
+taken a credit of a slice that a transmit request or a free-way command of
+lane B could have taken, lane A leaves that slice's last credit to lane B
+until lane B has taken one, and the last free ID likewise. A request that
+competes with the other lane for its slice therefore gets one of the next
+two credits that the slice returns, and a free-way command keeps the credit
+that it is left while it waits out the transmit port. Without the turn, a
+receive port that keeps one slice busy would hold the transmit port's
+requests and the reclaim engine's commands for that slice for as long as
+it kept sending.
+
+The worst wait starts with both ports sending to an idle slice in every
+cycle. The two lanes take the slice's 16 credits in 8 cycles, and a port's
+twelfth request is then accepted with three of its own requests ahead of it
+at edge 2. Each of the four takes every second returned credit, so the
+request is the 24th of the slice's busy period. The slice answers one
+request every two cycles while its holding register is empty, so a transmit
+request is answered at most 51 cycles after it was accepted, and a receive
+request at most 49. Under steady traffic from both ports the figure is 46.
+A free-way command for the same slice shares lane B and can add a few
+cycles (54 were seen in a scratch simulation).
+
 Free IDs
 ~~~~~~~~
 
@@ -401,6 +424,19 @@ local ID.
 A completion without the freed flag returns nothing to the pool. At most
 four free-way commands are outstanding, and each takes a credit of its
 slice like a request.
+
+A reclaim's worst case comes from the steering's worst wait. The notice
+reaches the top at most 50 cycles after a close by key is accepted, and at
+most 48 for a close on the receive port. The clear and the move to the
+command register take at most 21 cycles, with eight creates queued ahead of
+the clear, and 4 without. A command reaches its completion at most 47
+cycles after it enters the command register (17 for lane B when both ports
+fill the slice during its 8-cycle yield, and 30 in the slice), and the bit
+is set at most 4 cycles later. With no other reclaim under way and no
+response held in the slice, one reclaim therefore ends at most 104 cycles
+after the close was accepted, or 121 with creates ahead of its clear.
+These figures assume that the slice holds no response, which is always the
+case in slices 2 and 3.
 
 Response ports
 ~~~~~~~~~~~~~~

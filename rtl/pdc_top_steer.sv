@@ -40,37 +40,74 @@ module pdc_top_steer
   logic                           close_room_q;
 
   // ADMISSION
-  logic       rx_credit;
-  logic       rx_id;
-  logic       rx_close;
-  logic       rx_takes_id;
-  logic       same_slice_tx;
-  logic       same_slice_command;
-  logic       tx_credit;
-  logic       tx_id;
-  logic       tx_close;
-  logic       tx_can;
-  logic       command_can;
-  logic       tx_takes_id;
+  // Lane A goes first. Once lane B has wanted a slice's credit or the last
+  // free ID and lane A took it, lane A leaves the last one of that kind to
+  // lane B until lane B has it, so a busy port cannot hold the other port or
+  // a free-way command off a slice.
+  logic [SLICES-1:0] slice_turn_q;
+  logic              id_turn_q;
+  logic              id_free;
+  logic              rx_credit;
+  logic              rx_id;
+  logic              rx_close;
+  logic              rx_takes_id;
+  logic              tx_alone;
+  logic              tx_wants_id;
+  logic              same_slice_tx;
+  logic              same_slice_command;
+  logic              tx_credit;
+  logic              tx_id;
+  logic              tx_close;
+  logic              tx_can;
+  logic              tx_takes_id;
+  logic              command_alone;
+  logic              command_can;
+  logic [SLICES-1:0] b_wants;
+  logic [SLICES-1:0] b_takes;
 
-  assign rx_credit = (credit_q[rx_request.slice] != 5'd0);
-  assign rx_id = ~rx_request.first | (id_level != 4'd0) | all_bound;
+  assign id_free = (id_level != 4'd0);
+  assign tx_close = ~tx_request.close | close_room_q;
+  assign tx_alone = tx_valid & (credit_q[tx_request.slice] != 5'd0)
+                  & (~tx_request.first | id_free | all_bound) & tx_close;
+  assign command_alone = command_valid & (credit_q[command.slice] != 5'd0);
+  assign tx_wants_id = tx_alone & tx_request.first & id_free;
+
+  always_comb begin
+    for (int k = 0; k < SLICES; k++) begin
+      b_wants[k] = (tx_alone & (tx_request.slice == k[1:0])) | (command_alone & (command.slice == k[1:0]));
+      b_takes[k] = (tx_go & (tx_request.slice == k[1:0])) | (command_go & (command.slice == k[1:0]));
+    end
+  end
+
+  assign rx_credit = (credit_q[rx_request.slice] > 5'(slice_turn_q[rx_request.slice] & b_wants[rx_request.slice]));
+  assign rx_id = ~rx_request.first | (id_level > 4'(id_turn_q & tx_wants_id)) | all_bound;
   assign rx_close = ~rx_request.close | close_room_q;
   assign rx_go = rx_valid & rx_credit & rx_id & rx_close;
-  assign rx_takes_id = rx_go & rx_request.first & (id_level != 4'd0);
+  assign rx_takes_id = rx_go & rx_request.first & id_free;
 
   // Lane B gets the credit and ID that lane A leaves.
   assign same_slice_tx = rx_go & (rx_request.slice == tx_request.slice);
   assign same_slice_command = rx_go & (rx_request.slice == command.slice);
   assign tx_credit = (credit_q[tx_request.slice] > 5'(same_slice_tx));
   assign tx_id = ~tx_request.first | (id_level > 4'(rx_takes_id)) | all_bound;
-  assign tx_close = ~tx_request.close | close_room_q;
   assign tx_can = tx_valid & tx_credit & tx_id & tx_close;
   assign command_can = command_valid & (credit_q[command.slice] > 5'(same_slice_command));
   assign command_go = command_can & (command_forced | ~tx_can);
   assign tx_go = tx_can & ~command_go;
   assign tx_takes_id = tx_go & tx_request.first & (id_level > 4'(rx_takes_id));
   assign id_take_count = 2'(rx_takes_id) + 2'(tx_takes_id);
+
+  // Turns
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_turn_q <= '0;
+      id_turn_q <= 1'b0;
+    end else begin
+      for (int k = 0; k < SLICES; k++)
+        slice_turn_q[k] <= (slice_turn_q[k] | (b_wants[k] & rx_go & (rx_request.slice == k[1:0]))) & ~b_takes[k];
+      id_turn_q <= (id_turn_q | (tx_wants_id & rx_takes_id)) & ~tx_takes_id;
+    end
+  end
 
   // LANE WORDS
   lane_request_t lane_a_next;

@@ -245,6 +245,15 @@ and FF loaded together, and the routed row uses extracted parasitics.
      - 0 (slice), not recorded (top)
      - 0 (router)
      - 3,541 slice, 2,940 top
+   * - lane_turns
+     - top, 495.94 x 218.97, with the release 1.1 slice
+     - top rebuilt to GDS after the steering change, sign-off run
+     - +17.7
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0 (router)
+     - 2,933
    * - flat_test_modes
      - both levels, 91.80 x 214.65 and 495.94 x 218.97
      - flat timing on the hand-off views, func, shift and capture

@@ -75,6 +75,34 @@ response, and slice 1 emits at most one word a cycle and never three
 cycles running. Only the slice-level bench reaches them, and at
 ``--release`` they count as survivors again.
 
+After the steering change
+------------------------
+
+The top's steering changed after these runs (runs/lane_turns.rst), and the
+draw at both levels changed with it. Two new survivors appeared in the
+function runs on the new RTL, and each was given a check:
+
+- top 103, ``u_slice1.core_rst_n`` stuck at 1 where ``taken_history`` is
+  cleared (``pdc_slice_queue.sv`` 39). ``reset_core`` now pulses a core
+  reset of the shortest allowed length 0 to 8 cycles after a create to
+  each slice, and then expects the next create in every slice to be
+  answered ``CREATED`` after exactly 16 cycles and 16 updates in 8 cycles
+  to be taken without a refusal. Sign-off's mutant fails it::
+
+     BENCH FAIL 64891680 ns cycle 55180: slice 1, reset 6 cycles behind its create: next create answered RESULT_CREATED after 12 cycles
+
+- slice 27, bit 4 of one way's PSN offset stuck at 1 where the selected
+  context's offset is formed (``pdc_slice_lookup.sv`` 201). ``full`` now
+  sends 16 window updates to each of the four ways of one set in every
+  slice, with offsets that set and clear each offset bit, duplicates, a
+  miss at offset 64 and window advances, and checks each result, base and
+  advance. Scratch copies with the bit stuck in way 0, 1, 2 or 3 each fail
+  it (``PSN base+3a gives RESULT_DUPLICATE base+0 advance 0, expected
+  RESULT_ACCEPTED``). In the earlier bench only the random ``workload`` run
+  hit way 3 with such an offset, and only with some seeds.
+
+The figures of the final function runs are in the README's table.
+
 Survivors and why no port shows them
 ------------------------------------
 

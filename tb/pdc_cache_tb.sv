@@ -42,6 +42,14 @@ module pdc_cache_tb;
   // write-back, which comes to 16 + 3 * (20 + 8 + 14) = 142.
   localparam int RECLAIM_BOUND = 150;
 
+  localparam int BUSY_LATENCY = 51;           // the 24th request of a busy period, the other port keeping the slice full
+
+  // Notice taken to completion, for one reclaim while the receive port keeps
+  // the slice full. The notice is queued a cycle later, the clear and the
+  // move to the command register take at most 21 cycles, and the command
+  // reaches its completion at most 47 cycles after that, so 1 + 21 + 47 = 69.
+  localparam int BUSY_RECLAIM_BOUND = 69;
+
   // CLOCKS AND PORTS
   real clk_period_ns = 1.176;
   logic clk = 1'b0;
@@ -158,6 +166,16 @@ module pdc_cache_tb;
   logic [15:0]  closed_at_once = '0;
   bit           watch_stalls = 1'b0;
   longint       tx_stall_cycles[$];        // cycles with a transmit request refused
+
+  // Stream that keeps one slice's queue full
+  bit           flood_on = 1'b0;
+  bit           flood_port = 1'b0;
+  owned_t       flood_targets[$];          // contexts of the slice, updated in turn
+  int           flood_count = 0;
+  bit           flood_probing = 1'b0;
+  owned_t       flood_probe;               // context asked for in every other request, below its window
+  int unsigned  probe_tags[$];
+  longint       flood_refusals[$];         // cycles with the stream's request refused
 
   bit           judging = 1'b0;
   longint       core_quiet_until = 0;
@@ -451,6 +469,8 @@ module pdc_cache_tb;
 
       if (watch_stalls && port == 1 && presenting[port] && ready !== 1'b1)
         tx_stall_cycles.push_back(cycle + 1);
+      if (flood_on && port == int'(flood_port) && presenting[port] && ready !== 1'b1)
+        flood_refusals.push_back(cycle + 1);
 
       // Acceptance at the next rising edge
       if (presenting[port] && ready === 1'b1) begin
@@ -612,6 +632,79 @@ module pdc_cache_tb;
       fail($sformatf("%s: %s where %s was required", describe(request, port), response.result.name(),
                      result.name()));
   endtask
+
+  // SLICE STREAM
+  // The port's queue is topped up at every falling edge, so the port offers a
+  // request in every cycle until flood_on falls. Key requests only, because a
+  // local request can wait for its map read and leave a credit to the other lane.
+  task automatic flood();
+    int pick;
+    while (flood_on) begin
+      while (queue[flood_port].size() < 2) begin
+        if (flood_probing && flood_count[0]) begin
+          probe_tags.push_back(send(flood_port, key_request(flood_probe.key, flood_probe.psn - 32'd1, 1'b0, 1'b0)));
+        end else begin
+          pick = flood_count % flood_targets.size();
+          void'(send(flood_port, key_request(flood_targets[pick].key, flood_targets[pick].psn, 1'b0, 1'b0)));
+          flood_targets[pick].psn++;
+        end
+        flood_count++;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic start_flood(bit port);
+    flood_port = port;
+    flood_count = 0;
+    flood_probing = 1'b0;
+    probe_tags.delete();
+    flood_refusals.delete();
+    flood_on = 1'b1;
+    fork
+      flood();
+    join_none
+  endtask
+
+  // Longest run of cycles in a window without a refusal of the stream. While
+  // the slice has no credit the port is refused in most cycles.
+  function automatic longint flood_gap(longint from, longint to);
+    longint last;
+    longint gap;
+    last = from;
+    gap = 0;
+    foreach (flood_refusals[index])
+      if (flood_refusals[index] >= from && flood_refusals[index] <= to) begin
+        if (flood_refusals[index] - last > gap)
+          gap = flood_refusals[index] - last;
+        last = flood_refusals[index];
+      end
+    if (to - last > gap)
+      gap = to - last;
+    return gap;
+  endfunction
+
+  // Puts a request ahead of the ones queued for its port.
+  function automatic int unsigned cut_in(bit port, request_t request);
+    send_t entry;
+    request.tag = next_tag;
+    next_tag++;
+    entry.request = request;
+    entry.earliest = 0;
+    entry.chase = 1'b0;
+    entry.learn = 1'b0;
+    entry.follows = 1'b0;
+    queue[port].push_front(entry);
+    return request.tag;
+  endfunction
+
+  function automatic int empty_location(int slice);
+    int location;
+    do
+      location = slice * SETS + $urandom_range(SETS - 1);
+    while (model.occupancy(location) != 0);
+    return location;
+  endfunction
 
   // RESETS
   // Bookkeeping for the bench side of a core reset. Requests accepted in the
@@ -1115,6 +1208,60 @@ module pdc_cache_tb;
     wait_quiet();
   endtask
 
+  // TURNS AT A BUSY SLICE
+  // One port keeps the slice's queue full while the other sends one request
+  // at a time. The other slices stay idle, so the slice never holds a response.
+  task automatic busy_slice_turns(int slice, bit busy_port);
+    owned_t others[$];
+    int unsigned tags[$];
+    string labels[4] = '{"create", "key update", "local update", "close"};
+    longint at;
+    longint gap;
+    int latency;
+    int smallest;
+    int largest;
+
+    flood_targets.delete();
+    for (int index = 0; index < 3; index++)
+      create_one(empty_location(slice), flood_targets);
+    for (int index = 0; index < 2; index++)
+      create_one(empty_location(slice), others);
+    wait_cycles(20);
+
+    // Requests 61 cycles apart, so each waits alone and at either issue phase
+    start_flood(busy_port);
+    at = cycle + 64;
+    tags.push_back(send(~busy_port, key_request(fresh_key(empty_location(slice)), $urandom(), 1'b1, 1'b0), at));
+    tags.push_back(send(~busy_port, key_request(others[0].key, others[0].psn, 1'b0, 1'b0), at + 61));
+    tags.push_back(send(~busy_port, local_request(others[0].id, others[0].psn + 32'd1, 1'b0), at + 122));
+    tags.push_back(send(~busy_port, key_request(others[1].key, 32'd0, 1'b0, 1'b1), at + 183));
+    wait_cycles(int'(at - cycle) + 183 + BUSY_LATENCY + 8);
+    flood_on = 1'b0;
+    wait_quiet();
+
+    smallest = 1 << 30;
+    largest = 0;
+    foreach (tags[index]) begin
+      if (!answers.exists(tags[index]))
+        continue;
+      latency = int'(answer_cycle[tags[index]] - accept_of(tags[index]));
+      if (latency < smallest)
+        smallest = latency;
+      if (latency > largest)
+        largest = latency;
+      if (latency > BUSY_LATENCY)
+        fail($sformatf("slice %0d kept full by the %s port: %s tag %0d answered after %0d cycles, the bound is %0d",
+                       slice, busy_port ? "tx" : "rx", labels[index], tags[index], latency, BUSY_LATENCY));
+      gap = flood_gap(accept_of(tags[index]) - 8, accept_of(tags[index]));
+      if (gap > 4)
+        fail($sformatf("slice %0d: %s port unrefused for %0d cycles before %s tag %0d, so the queue was not full",
+                       slice, busy_port ? "tx" : "rx", gap, labels[index], tags[index]));
+    end
+    $display("back_to_back: slice %0d kept full by the %s port, %s requests answered in %0d to %0d cycles", slice,
+             busy_port ? "tx" : "rx", busy_port ? "rx" : "tx", smallest, largest);
+    settle_reclaims();
+  endtask
+
   task automatic run_back_to_back();
     owned_t one[$];
     logic [39:0] keys[4];
@@ -1181,6 +1328,9 @@ module pdc_cache_tb;
     end
     for (int slice = 0; slice < SLICES; slice++)
       window_edges(slice);
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int busy = 0; busy < 2; busy++)
+        busy_slice_turns(slice, busy[0]);
   endtask
 
   // RECLAIM UNDER TRANSMIT LOAD
@@ -1271,6 +1421,77 @@ module pdc_cache_tb;
     settle_reclaims();
   endtask
 
+  // RECLAIM UNDER RECEIVE LOAD
+  // The receive port keeps the slice's queue full and asks for one peer of a
+  // full set in every other request, then closes it. The slice answers in
+  // issue order, completions included, so a CLOSING answered after the bound
+  // came from a lookup ahead of a late free. A create cut in at the bound must
+  // find the freed way.
+  task automatic reclaim_under_receive_load(int slice);
+    owned_t full_set[$];
+    response_t response;
+    int unsigned close_tag;
+    int unsigned create_tag;
+    int unsigned tag;
+    longint notice;
+    longint last_closing;
+    longint first_gone;
+    longint gap;
+    int location;
+
+    flood_targets.delete();
+    for (int index = 0; index < 3; index++)
+      create_one(empty_location(slice), flood_targets);
+    location = empty_location(slice);
+    for (int way = 0; way < WAYS; way++)
+      create_one(location, full_set);
+    wait_cycles(20);
+
+    // Close once the queue is full
+    start_flood(1'b0);
+    flood_probe = full_set[1];
+    flood_probing = 1'b1;
+    wait_cycles(64);
+    close_tag = cut_in(1'b0, key_request(full_set[1].key, 32'd0, 1'b0, 1'b1));
+    wait_answer(close_tag, response);
+    notice = answer_cycle[close_tag];
+    if (response.result != RESULT_CLOSE_NOTICE)
+      fail($sformatf("slice %0d: close of ID %04h under a receive stream answered %s", slice, full_set[1].id,
+                     response.result.name()));
+    while (cycle + 1 < notice + BUSY_RECLAIM_BOUND)
+      @(negedge clk);
+    create_tag = cut_in(1'b0, key_request(fresh_key(location), 32'd900, 1'b1, 1'b0));
+    wait_cycles(48);
+    flood_on = 1'b0;
+    wait_quiet();
+
+    if (!answers.exists(create_tag) || answers[create_tag].result != RESULT_CREATED)
+      fail($sformatf("slice %0d kept full by the rx port: create %0d cycles after a notice in its set answered %s",
+                     slice, accept_of(create_tag) - notice,
+                     answers.exists(create_tag) ? answers[create_tag].result.name() : "nothing"));
+    last_closing = -1;
+    first_gone = -1;
+    foreach (probe_tags[index]) begin
+      tag = probe_tags[index];
+      if (!answers.exists(tag))
+        continue;
+      if (answers[tag].result == RESULT_CLOSING)
+        last_closing = answer_cycle[tag] - notice;
+      else if (answers[tag].result == RESULT_NO_CONTEXT && first_gone < 0)
+        first_gone = answer_cycle[tag] - notice;
+    end
+    if (last_closing >= BUSY_RECLAIM_BOUND)
+      fail($sformatf("slice %0d kept full by the rx port: CLOSING %0d cycles after the notice, the bound is %0d",
+                     slice, last_closing, BUSY_RECLAIM_BOUND));
+    gap = flood_gap(notice, accept_of(create_tag));
+    if (gap > 4)
+      fail($sformatf("slice %0d: rx port unrefused for %0d cycles before the create, so the queue was not full", slice,
+                     gap));
+    $display("close_race: slice %0d kept full, closed peer CLOSING to %0d and NO_CONTEXT from %0d cycles after notice",
+             slice, last_closing, first_gone);
+    settle_reclaims();
+  endtask
+
   task automatic create_one(int location, ref owned_t created[$]);
     logic [39:0] key;
     response_t response;
@@ -1293,6 +1514,8 @@ module pdc_cache_tb;
     int count;
 
     reclaim_under_load();
+    for (int slice = 0; slice < SLICES; slice++)
+      reclaim_under_receive_load(slice);
     earlier_notices = 0;
     foreach (answers[tag])
       if (answers[tag].result == RESULT_CLOSE_NOTICE)
@@ -1489,6 +1712,93 @@ module pdc_cache_tb;
       fail($sformatf("only %0d of %0d ID indices were used to fill the cache", count, IDS));
   endtask
 
+  // WINDOW BITS IN EVERY WAY
+  // One set per slice, with one context in each way. Every PSN offset bit is
+  // taken as 0 and as 1, and pairs of offsets that differ in one bit (0x2A
+  // and 0x3A, 0x15 and 0x05) are both accepted, so an update that lands on
+  // the wrong bit shows as a DUPLICATE or as a wrong advance.
+  typedef struct packed {
+    logic [31:0] psn;                   // from the base at creation
+    result_t     result;
+    logic [6:0]  advance;
+    logic [31:0] base;                  // from the base at creation, after the update
+  } window_step_t;
+
+  localparam window_step_t WINDOW_STEPS[16] = '{
+    '{32'h2a, RESULT_ACCEPTED,      7'd0, 32'd0},
+    '{32'h15, RESULT_ACCEPTED,      7'd0, 32'd0},
+    '{32'h3a, RESULT_ACCEPTED,      7'd0, 32'd0},
+    '{32'h05, RESULT_ACCEPTED,      7'd0, 32'd0},
+    '{32'h2a, RESULT_DUPLICATE,     7'd0, 32'd0},
+    '{32'h3f, RESULT_ACCEPTED,      7'd0, 32'd0},
+    '{32'h40, RESULT_OUT_OF_WINDOW, 7'd0, 32'd0},
+    '{32'h02, RESULT_ACCEPTED,      7'd0, 32'd0},
+    '{32'h03, RESULT_ACCEPTED,      7'd0, 32'd0},
+    '{32'h04, RESULT_ACCEPTED,      7'd0, 32'd0},
+    '{32'h01, RESULT_ACCEPTED,      7'd0, 32'd0},
+    '{32'h00, RESULT_ACCEPTED,      7'd6, 32'd6},
+    '{32'h05, RESULT_DUPLICATE,     7'd0, 32'd6},
+    '{32'h46, RESULT_OUT_OF_WINDOW, 7'd0, 32'd6},
+    '{32'h45, RESULT_ACCEPTED,      7'd0, 32'd6},
+    '{32'h06, RESULT_ACCEPTED,      7'd1, 32'd7}
+  };
+
+  // The cache was filled from empty, so the model holds a set's contexts in
+  // way order. Each context keeps to one port to fix its order, and the
+  // steps alternate between key and local requests.
+  task automatic window_bits_each_way();
+    pdc_ref_context target;
+    logic [31:0] base[SLICES][WAYS];
+    int unsigned tags[SLICES][WAYS][16];
+    int location[SLICES];
+    window_step_t step;
+    response_t response;
+    request_t request;
+    int index;
+    int slice;
+    int way;
+
+    for (slice = 0; slice < SLICES; slice++) begin
+      location[slice] = slice * SETS + $urandom_range(SETS - 1);
+      if (model.occupancy(location[slice]) != WAYS)
+        fail($sformatf("set %0d holds %0d contexts after the fill", location[slice], model.occupancy(location[slice])));
+    end
+
+    // One flat loop over 256 items, because Verilator unrolls the nested form
+    // into about 50,000 lines of C++ and slows the bench build.
+    for (int item = 0; item < 16 * SLICES * WAYS; item++) begin
+      index = item / (SLICES * WAYS);
+      slice = item / WAYS % SLICES;
+      way = item % WAYS;
+      target = model.sets[location[slice]][way];
+      if (index == 0)
+        base[slice][way] = target.base;
+      if (index[0])
+        request = local_request(target.id, base[slice][way] + WINDOW_STEPS[index].psn, 1'b0);
+      else
+        request = key_request(target.key, base[slice][way] + WINDOW_STEPS[index].psn, 1'b0, 1'b0);
+      tags[slice][way][index] = send(way[0], request);
+    end
+    wait_quiet();
+
+    for (int item = 0; item < 16 * SLICES * WAYS; item++) begin
+      index = item / (SLICES * WAYS);
+      slice = item / WAYS % SLICES;
+      way = item % WAYS;
+      step = WINDOW_STEPS[index];
+      if (!answers.exists(tags[slice][way][index])) begin
+        fail($sformatf("slice %0d way %0d: window step %0d was not answered", slice, way, index));
+        continue;
+      end
+      response = answers[tags[slice][way][index]];
+      if (response.result != step.result || response.advance != step.advance
+          || response.base_psn != base[slice][way] + step.base)
+        fail($sformatf("slice %0d way %0d: PSN base+%02h gives %s base+%0d advance %0d, expected %s base+%0d advance %0d",
+                       slice, way, step.psn, response.result.name(), response.base_psn - base[slice][way],
+                       response.advance, step.result.name(), step.base, step.advance));
+    end
+  endtask
+
   task automatic run_full();
     owned_t created[$];
     owned_t victim;
@@ -1501,6 +1811,8 @@ module pdc_cache_tb;
     ring_expect(NODE_TOP, REG_BOUND_IDS, 16'(WAYS * LOCATIONS), "BOUND_IDS with every way in use");
     if (WAYS * LOCATIONS == IDS)
       ring_expect(NODE_TOP, REG_FREE_QUEUE, 16'd0, "FREE_QUEUE with every ID bound");
+
+    window_bits_each_way();
 
     // New peers and repeated first packets on both ports
     for (int index = 0; index < 800; index++) begin
@@ -1953,6 +2265,106 @@ module pdc_cache_tb;
       if (!answers.exists(tags[slice]) || answer_cycle[tags[slice]] - accept_of(tags[slice]) != FIXED_LATENCY)
         fail($sformatf("first request to slice %0d after a core reset: latency %0d cycles", slice,
                        answers.exists(tags[slice]) ? answer_cycle[tags[slice]] - accept_of(tags[slice]) : -1));
+
+    reset_behind_requests();
+  endtask
+
+  // RESET BEHIND A TAKEN REQUEST
+  // A minimum core reset falls 0 to 8 cycles after a create to each slice
+  // was accepted, so it meets the word in every stage between steering and
+  // issue. Slices 0 and 2 take their create a cycle ahead of slices 1 and 3,
+  // which sit out the first round.
+  task automatic reset_behind_requests();
+    logic [39:0] keys[SLICES];
+    int unsigned tags[SLICES];
+    int unsigned burst_tags[$];
+    longint burst_edges[$];
+    longint start;
+    longint fall;
+    longint at;
+    int lead;
+    int latency;
+    int smallest;
+    int largest;
+    int updates;
+    int refused;
+
+    smallest = 1 << 30;
+    largest = 0;
+    updates = 0;
+    refused = 0;
+    for (int offset = -1; offset <= 8; offset++) begin
+      wait_quiet();
+
+      // Creates ahead of the reset
+      start = cycle + 4;
+      for (int slice = 0; slice < SLICES; slice++)
+        if (slice % 2 == 0 || offset >= 0)
+          tags[slice] = send(1'(slice / 2), key_request(fresh_key(slice * SETS + $urandom_range(SETS - 1)),
+                                                        $urandom(), 1'b1, 1'b0), start + slice % 2);
+      fall = start + 1 + offset;
+      while (cycle + 1 < fall)
+        @(negedge clk);
+      pulse_core_reset(CORE_RESET_CYCLES);
+      for (int slice = 0; slice < SLICES; slice++)
+        if ((slice % 2 == 0 || offset >= 0) && accept_of(tags[slice]) != start + slice % 2)
+          fail($sformatf("create to slice %0d ahead of a core reset accepted at cycle %0d, not %0d", slice,
+                         accept_of(tags[slice]), start + slice % 2));
+      withdraw_requests();
+
+      // One create per slice from the first cycle that ready is high
+      for (int slice = 0; slice < SLICES; slice++) begin
+        keys[slice] = fresh_key(slice * SETS + $urandom_range(SETS - 1));
+        tags[slice] = send(1'b0, key_request(keys[slice], $urandom(), 1'b1, 1'b0));
+      end
+      wait_ready();
+      wait_quiet(200);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        lead = int'(fall - start) - slice % 2;
+        if (!answers.exists(tags[slice])) begin
+          fail($sformatf("slice %0d, reset %0d cycles behind its create: next create got no response", slice, lead));
+          continue;
+        end
+        latency = int'(answer_cycle[tags[slice]] - accept_of(tags[slice]));
+        smallest = latency < smallest ? latency : smallest;
+        largest = latency > largest ? latency : largest;
+        if (answers[tags[slice]].result != RESULT_CREATED || latency != FIXED_LATENCY)
+          fail($sformatf("slice %0d, reset %0d cycles behind its create: next create answered %s after %0d cycles",
+                         slice, lead, answers[tags[slice]].result.name(), latency));
+      end
+
+      // Credits
+      // Both ports send an update of the new context in each of 8 cycles. The
+      // slice's 16 credits must take all of them without a refusal.
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (!answers.exists(tags[slice]) || answers[tags[slice]].result != RESULT_CREATED)
+          continue;
+        lead = int'(fall - start) - slice % 2;
+        burst_tags.delete();
+        burst_edges.delete();
+        at = cycle + 4;
+        for (int index = 0; index < 16; index++) begin
+          burst_edges.push_back(at + index / 2);
+          burst_tags.push_back(send(1'(index % 2), key_request(keys[slice],
+                                                               answers[tags[slice]].base_psn + 32'(index), 1'b0,
+                                                               1'b0), burst_edges[index]));
+        end
+        wait_quiet(200);
+        foreach (burst_tags[index]) begin
+          updates++;
+          if (accept_of(burst_tags[index]) != burst_edges[index]) begin
+            refused++;
+            fail($sformatf("slice %0d, reset %0d cycles behind its create: update %0d of 16 accepted at %0d, not %0d",
+                           slice, lead, index, accept_of(burst_tags[index]), burst_edges[index]));
+          end
+          if (!answers.exists(burst_tags[index]))
+            fail($sformatf("slice %0d, reset %0d cycles behind its create: update %0d of 16 got no response", slice,
+                           lead, index));
+        end
+      end
+    end
+    $display("reset_core: behind a create, next creates answered in %0d to %0d cycles, %0d of %0d updates refused",
+             smallest, largest, refused, updates);
   endtask
 
   // The core registers answer while the map is still being cleared.

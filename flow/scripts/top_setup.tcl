@@ -56,8 +56,29 @@ set block [ord::get_db_block]
 # Repair can upsize the fixed repeaters in the channels onto their
 # neighbours. They are released for the legalizer, which keeps them inside
 # the channel region, and fixed again.
+#
+# Hold repair can also buffer a ring net between two neighbouring slices at
+# its middle, which lies in the channel. The fence keeps such a buffer out,
+# and the nearest free row is then a slice width away, so it joins the
+# channel region instead.
 proc legalize {} {
-  set channel_cells [[[ord::get_db_block] findGroup channels] getInsts]
+  set block [ord::get_db_block]
+  set channel_group [$block findGroup channels]
+  set channel_boxes [[$channel_group getRegion] getBoundaries]
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach box $channel_boxes {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        puts "channel cell added: [$inst getName]"
+        $channel_group addInst $inst
+        break
+      }
+    }
+  }
+  set channel_cells [$channel_group getInsts]
   foreach inst $channel_cells {
     $inst setPlacementStatus PLACED
   }
