@@ -164,8 +164,8 @@ way to 1,176 ps with no hold check, in both modes.
 Both modes take 35 ps of setup and 8 ps of hold uncertainty on each clock,
 a 5% derate on cells and nets, and another 10% on the top's SRAMs, whose
 views are typical only. The supply is 0.63 V at SS, 0.70 V at TT and
-0.77 V at FF. The top's sign-off reads 135.7 mW at TT on the testbench's
-workload, of which each slice draws 28.3 mW.
+0.77 V at FF. The top's sign-off reads 136.2 mW at TT on the testbench's
+workload, of which each slice draws 28.4 mW.
 
 Resets
 ------

@@ -105,3 +105,8 @@ Later runs
 ``THREADS=8`` while the slice routed beside it, and in 22.3 minutes at
 ``THREADS=6`` while the top's full sign-off ran with 8 jobs. The slice's
 mutants set the time in both.
+
+After the steering change and the extended bench runs, .ci/run passed on a
+clean clone of commit 81abe7f in 13.0 minutes at ``THREADS=8``, with an
+empty HOME, while the slice's full sign-off ran with 6 jobs beside it. The
+slice's mutants (777 s) again set the time.

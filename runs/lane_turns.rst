@@ -151,7 +151,7 @@ channel to the channel group, and the second route placed four cells there
      - 2,933.1
    * - power at TT on the workload (mW)
      - 135.6
-     - 135.7
+     - 136.2
    * - flat clock insertion (ps)
      - 567.9
      - 576.5
@@ -162,3 +162,17 @@ channel to the channel group, and the second route placed four cells there
 The two ECO rounds found nothing to repair (setup 17.4 ps, hold 4.0 ps in
 the flow's own report). Flat timing passes in all three modes with hold
 +3.7 ps at FF.
+
+Sign-off
+--------
+
+The slice's sign-off was run again, because the bench is among its inputs,
+and then the top's, both with ``--record``. The slice passes (28 checks,
+mutants 28 of 30 and 17 of 20). The top is open on the lvs n-well item
+alone (2,208, the ``tool:`` row), with 29 checks passed, mutants 27 of 30
+and 17 of 20, hold +3.7 ps at FF and IR drop 1.60%. Two earlier top runs
+on this build are not counted. The first judged the slice by its old report,
+whose inputs predated the new steering module, and failed ``levels``. The
+second started while the slice's run was renewing that report, so it read
+no slice power (22.5 mW for the block, IR drop 0.93%) and failed
+``levels`` too. Run the slice to its end before the top.

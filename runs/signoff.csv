@@ -1,24 +1,24 @@
 name,figure,value
 pdc_cache,bench_latency_spread_cycles,0
-pdc_cache,bench_requests_per_cycle,1.559
+pdc_cache,bench_requests_per_cycle,1.558
 pdc_cache,bench_uncontended_latency_cycles,16
-pdc_cache,cell_area_um2,2940.42
+pdc_cache,cell_area_um2,2933.12
 pdc_cache,core_area_um2,106453
 pdc_cache,die_area_um2,108595
 pdc_cache,excepted_endpoints,428
 pdc_cache,exceptions,20
-pdc_cache,hold_slack_ns,0.005432
+pdc_cache,hold_slack_ns,0.003743
 pdc_cache,max_delays_ns,11.176
 pdc_cache,period_ns,1.176
-pdc_cache,power_mw,135.623
-pdc_cache,setup_slack_ns,0.025329
-pdc_cache,synth_cells,18777
-pdc_cache,timed_endpoints,16986
-pdc_cache,wire_length_um,246688
+pdc_cache,power_mw,136.241
+pdc_cache,setup_slack_ns,0.017672
+pdc_cache,synth_cells,18980
+pdc_cache,timed_endpoints,17006
+pdc_cache,wire_length_um,253495
 pdc_slice,bench_latency_spread_cycles,0
-pdc_slice,bench_requests_per_cycle,1.559
+pdc_slice,bench_requests_per_cycle,1.558
 pdc_slice,bench_uncontended_latency_cycles,16
-pdc_slice,cell_area_um2,3540.46
+pdc_slice,cell_area_um2,3540.56
 pdc_slice,core_area_um2,19655.3
 pdc_slice,die_area_um2,19704.9
 pdc_slice,excepted_endpoints,9732
@@ -26,7 +26,7 @@ pdc_slice,exceptions,16
 pdc_slice,hold_slack_ns,0.010295
 pdc_slice,max_delays_ns,1.176
 pdc_slice,period_ns,1.176
-pdc_slice,power_mw,28.3042
+pdc_slice,power_mw,28.4312
 pdc_slice,setup_slack_ns,0.005446
 pdc_slice,synth_cells,23628
 pdc_slice,timed_endpoints,18118

@@ -7,52 +7,57 @@ ASAP7. The top level, `pdc_cache`, hashes or looks up each request and sends
 it east to one of four copies of a hardened slice, `pdc_slice`, standing in a
 row. Every slice answers at the same latency of 16 cycles.
 
-![Routed top with the four slices merged, M1 to M7, from the release 1.1 build (make layout-picture)](runs/top_layout.png)
+![Routed top with the four slices merged, M1 to M7, from the top rebuilt after the steering change (make layout-picture)](runs/top_layout.png)
 
-The slice is signed off: its `signoff run` ends in SIGNOFF PASS with 29
-checks passed, in the release run and at `--release`. The top's run ends in
-SIGNOFF OPEN with 30 checks passed and one open, the n-well item of lvs,
-which `signoff` reports at the slices' own n-wells although the slice's run
+The slice is signed off: its `signoff run` ends in SIGNOFF PASS. The top's
+run ends in SIGNOFF OPEN with one item open, the n-well item of lvs, which
+`signoff` reports at the slices' own n-wells although the slice's run
 passes them (a `tool:` row, see Open items). Flat timing and every own
-target pass. All figures below come from the release 1.1 run: `make
-signoff` from a clean checkout of commit a2909c3 (runs/release_1_1.rst),
-except the mutant and coverage figures, which come from function runs of
-the later testbench (runs/mutant_survivors.rst, runs/interface_check.rst).
+target pass.
+
+Release 1.1 (commit a2909c3, runs/release_1_1.rst) is the last build made
+by one `make signoff` from a clean checkout. The top's steering changed
+after it (see RTL freeze), so the top was rebuilt to GDS on the working
+build, whose slice databases equal release 1.1's. All figures below come
+from that build, run lane_turns (runs/lane_turns.rst): the sign-off runs of
+both levels and `make checks` after them.
 
 ## Targets and results
 
 Figures marked "est." rest on the typical-only SRAM views. "Slice sign-off"
-and "top sign-off" are the two `signoff run`s of the release run, and
-`make checks` is its last step. The fixes behind the slice's last slew pin
+and "top sign-off" are the two `signoff run`s of run lane_turns, and
+`make checks` ran after them. The fixes behind the slice's last slew pin
 and the top's slew, clock-pin and insertion figures are in
 runs/slice_slew_eco.rst and runs/top_fanout_and_branches.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, slice | 1176 ps, setup slack not negative | +5.4 ps (est.) | slice sign-off |
-| Core clock at SS, top | 1176 ps, setup slack not negative | +25.3 ps (est.) | top sign-off |
+| Core clock at SS, top | 1176 ps, setup slack not negative | +17.7 ps (est.) | top sign-off |
 | Hold at FF, slice | not negative | +10.3 ps (est.) | slice sign-off |
-| Hold at FF, top | not negative | +5.4 ps (est.) | top sign-off |
+| Hold at FF, top | not negative | +3.7 ps (est.) | top sign-off |
 | Slew, capacitance and fanout | 320 ps data, 60 ps clock pins at TT | slew and capacitance pass at both levels; fanout is not judged, because neither Liberty nor the SDC limits it | both sign-off runs |
-| Flat timing | setup and hold not negative, both modes, SS and FF | passes in the func and shift modes at SS and FF with every scan flop timed, and in a capture mode at the shift clock | `make checks` on the working build equal to release 1.1 (runs/flat_test_modes.rst) |
-| Throughput, uniform peers | at least 1.5 requests a cycle | 1.559 | bench `+test=workload` |
+| Flat timing | setup and hold not negative, both modes, SS and FF | passes in the func and shift modes at SS and FF with every scan flop timed, and in a capture mode at the shift clock (runs/flat_test_modes.rst) | `make checks` |
+| Throughput, uniform peers | at least 1.5 requests a cycle | 1.558 | bench `+test=workload` |
+| Latency against the other port | at most 51 cycles for a request that competes with the other port for a busy slice (specification, "Steering and credits") | 36 to 37 cycles from the transmit port, 34 to 35 from the receive port | bench `+test=back_to_back` |
+| Reclaim under a receive stream | completion at most 1 + 21 + 47 = 69 cycles after the notice (specification, "Reclaim") | last `CLOSING` 34 cycles after the notice | bench `+test=close_race` |
 | Uncontended latency | at most 16 cycles, equal for all slices | 16, spread 0 in RTL, and 16, spread 0 on the final top netlist | bench `+test=latency`, gate-level run of the top's sign-off |
-| Clock insertion, flat | at most 595 ps to every flop and SRAM pin | 567.9 ps at `u_ingress_tx.lookup_q[37]` | `make checks` |
-| Neighbour skew | at most 34 ps | 8.1 ps | `make checks` |
+| Clock insertion, flat | at most 595 ps to every flop and SRAM pin | 576.5 ps at the read clock of `u_freemap.u_macro` | `make checks` |
+| Neighbour skew | at most 34 ps | 10.2 ps | `make checks` |
 | Static IR drop, slice | at most 1.0% | 0.28% | slice sign-off |
-| Static IR drop, top | at most 2.0% | 1.59%, fed at the bump landing of the integration notes | top sign-off |
-| SLVT share | at most 28% of cells | slice 8.7%, top 14.3%, flat 9.7% | `make checks` |
+| Static IR drop, top | at most 2.0% | 1.60%, fed at the bump landing of the integration notes | top sign-off |
+| SLVT share | at most 28% of cells | slice 8.7%, top 13.2%, flat 9.5% | `make checks` |
 | Slice utilization | 53% at the start | 53.0% placed | floorplan check |
 | Die area | slice at most 19,750 um2, top at most 110,000 um2 | 19,705 um2 and 108,595 um2 | both sign-off runs |
 | Cells, slice | about 26,000 (locked ceiling 52,000) | 23,628 after synthesis, 25,710 routed | slice sign-off |
-| Cells, top | about 16,000 (locked ceiling 32,000) | 21,426 standard cells routed (+34%) | top sign-off |
-| Power on the workload, slice | | 28.3 mW at TT (est.) | slice sign-off |
-| Power on the workload, top | | 135.6 mW at TT for the whole block (est.) | top sign-off |
-| IR drop, both levels | at most 3.0% | 1.87% (top 1.59% plus slice 0.28%) | `make checks` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 and 17 (27 and 16 by the main bench alone), top 27 and 17 | function runs tb_interface on the testbench of commit e66deb5 (runs/interface_check.rst) |
-| Coverage | 90% of lines and branches | slice 100% and 99.5% (99.1% and 97.4% by the main bench alone), top 99.6% and 98.4% | function runs tb_interface on the testbench of commit e66deb5 (runs/interface_check.rst) |
+| Cells, top | about 16,000 (locked ceiling 32,000) | 21,390 standard cells routed (+34%) | top sign-off |
+| Power on the workload, slice | | 28.4 mW at TT (est.) | slice sign-off |
+| Power on the workload, top | | 136.2 mW at TT for the whole block (est.) | top sign-off |
+| IR drop, both levels | at most 3.0% | 1.88% (top 1.60% plus slice 0.28%) | `make checks` |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 and 17 (27 and 16 by the main bench alone), top 27 and 17 | both sign-off runs (runs/mutant_survivors.rst) |
+| Coverage | 90% of lines and branches | slice 100% and 99.5% (99.1% and 97.4% by the main bench alone), top 99.6% and 98.4% | both sign-off runs |
 | Scan shift | every chain shifts intact | 8 chains at each level pass | `make checks` |
-| CI time | 20 minutes | 12.9 min on a clean clone of commit 3549de8 at 8 threads, 14.2 min on commit 7539199 at 8 threads beside a top sign-off run (lanes in runs/ci_lanes.rst) | `.ci/run` |
+| CI time | 20 minutes | 13.0 min on a clean clone of commit 81abe7f at 8 threads beside a slice sign-off run (lanes in runs/ci_lanes.rst) | `.ci/run` |
 
 ## Layout of the repository
 
@@ -115,7 +120,14 @@ The RTL is frozen from the commit that adds this section. An RTL change
 from here on needs a reason from a report, a review or a failing test,
 named in its commit. One such change followed: the top's sign-off `rtl`
 report found three request flops with constant contents and a lane B flop
-that always equals another, and the top's RTL no longer holds them. The
+that always equals another, and the top's RTL no longer holds them. A
+second followed a derivation of the reclaim time, which found none: the
+top's steering gave the receive port every returned credit of a busy slice,
+so the transmit port and the reclaim engine could wait for that slice for
+as long as the receive port kept sending. The two ports now take turns at a
+slice's last credit and at the last free ID, and the testbench's
+`back_to_back` and `close_race` runs, which fail on the old steering, check
+the bounds that the specification now derives (runs/lane_turns.rst). The
 outline is fixed with the freeze, and the specification's Floorplan section
 gives the die and core boxes of both levels. To start the slice at the
 specification's 53% it was narrowed after the freeze to 91.80 x 214.65 um
@@ -159,8 +171,10 @@ input, and a capture mode was added (runs/flat_test_modes.rst).
   the same tap cells at both ends, so the count is still not explained
   (runs/lvs_wells.rst).
 - Mutant survivors: eleven remain (slice 19, 25, 93, 101, 107; top 5, 23,
-  26, 93, 102, 105). runs/mutant_survivors.rst gives for each why no port
-  sequence shows it. Those arguments come from reading the RTL and the
+  26, 93, 102, 105). The draw changed with the steering, and its two new
+  survivors (top 103, slice 27) got checks that catch them.
+  runs/mutant_survivors.rst gives for each survivor why no port sequence
+  shows it. Those arguments come from reading the RTL and the
   mutated netlists and are not proofs. Slice mutants 28 and 100 are caught
   only by the slice-level bench, which sign-off does not count at
   `--release`.
@@ -176,6 +190,13 @@ input, and a capture mode was added (runs/flat_test_modes.rst).
   shift clock, with `scan_en` free, which times the capture cycle and the
   switch of `scan_en` (runs/flat_test_modes.rst). Capture at the
   functional clock is timed nowhere.
+- Latency and reclaim bounds: the specification's 51 cycles for a request
+  that competes with the other port for a busy slice, and 104 cycles for
+  one reclaim, hold while the slice's holding register stays empty, which
+  is always the case in slices 2 and 3. For slices 0 and 1 under responses
+  from the east no bound is derived, and a free-way command for the same
+  slice can add a few cycles to a contended request (54 seen in a scratch
+  simulation).
 - Unknown values after power-up: the reverse map's initialization clears
   each entry's valid bit and keeps its slice, set and way. A local request
   naming an index that has never been created since power-up steers by
@@ -188,8 +209,8 @@ input, and a capture mode was added (runs/flat_test_modes.rst).
 ## Release 1.1
 
 Release 1.1 is commit a2909c3. Its run, `make signoff THREADS=8` on a
-clean clone with build/ empty, took 232 minutes (19:00 to 22:53) and
-printed what the table above gives. Verdicts:
+clean clone with build/ empty, took 232 minutes (19:00 to 22:53) and gave
+the figures of runs/release_1_1.rst. Verdicts:
 
 | Run | Verdict |
 |---|---|
@@ -204,3 +225,22 @@ item, which stands as a tool limit with our own trace in its place, and
 the open items above list what else is known. Release 1.0 (commit
 29988c1, runs/release_1_0.rst) had the same verdicts with the M8 pairs
 0.4 um apart.
+
+## Current build
+
+The top's steering changed after release 1.1, and its RTL, synthesis and
+layout with it. The slice's databases are release 1.1's. Run lane_turns
+rebuilt the top from synthesis to its views on the working build
+(`make cache-views`, 44 minutes at 10 threads) and judged both levels:
+
+| Run | Verdict |
+|---|---|
+| `signoff run signoff/pdc_slice.toml --record` | SIGNOFF PASS, 28 passed, figures recorded in runs/signoff.csv |
+| `signoff run signoff/pdc_cache.toml --record` | SIGNOFF OPEN, 29 passed, lvs open on its n-well item (2,208, pending, `tool:`), figures recorded |
+| `make checks` | scan shift, flat timing in three modes, own targets and n-well trace pass |
+| `.ci/run`, clean clone of commit 81abe7f | passed in 13.0 minutes |
+
+The `--release` runs were not repeated on this build. The top's would fail
+on the same n-well item, as at release 1.1.
+
+No `make signoff` from a clean checkout of the current commit was run.
