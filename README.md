@@ -19,8 +19,9 @@ Release 1.1 (commit a2909c3, runs/release_1_1.rst) is the last build made
 by one `make signoff` from a clean checkout. The top's steering changed
 after it (see RTL freeze), so the top was rebuilt to GDS on the working
 build, whose slice databases equal release 1.1's. All figures below come
-from that build, run lane_turns (runs/lane_turns.rst): the sign-off runs of
-both levels and `make checks` after them.
+from that build of commit 81abe7f, run lane_turns (runs/lane_turns.rst):
+the sign-off runs of both levels and `make checks` after them. What is
+closed and what is open is listed under Closed and Open items.
 
 ## Targets and results
 
