@@ -68,11 +68,10 @@ holding a tap, 2,948 of them tapped only by the slices' own taps.
 Result
 ------
 
-The item stays a ``tool:`` row in ``signoff/pending``, with our trace in
+The item stayed a ``tool:`` row in ``signoff/pending``, with our trace in
 its place. One difference between the levels was seen and not tried: the
-slice uses ``TAPCELL_ASAP7_75t_L`` (LVT is its first flavour) and the top
-``TAPCELL_ASAP7_75t_R``. We did not change either, because the slice is
-signed off and a new tap master would mean a new slice build.
+slice used ``TAPCELL_ASAP7_75t_L`` (LVT is its first flavour) and the top
+``TAPCELL_ASAP7_75t_R``. It was tried later (see "Tap master" below).
 
 Tried again
 -----------
@@ -83,3 +82,30 @@ run once more, ``signoff run signoff/pdc_cache.toml --only lvs`` (signoff
 same line, ``fail wells: 2208 n-wells reach no tap``, with the same first
 markers (241.164, 109.62 um and on) and the same note that ``pdc_slice`` is
 traced to its pins and not checked inside. The row stays ``tool:``.
+
+Tap master
+----------
+
+The one difference between the levels that had not been tried was tried
+in a scratch build on the working build's databases:
+
+1. In OpenROAD, every ``TAPCELL_ASAP7_75t_L`` of the slice's final database
+   (3,329 instances, taps and end caps) was swapped to
+   ``TAPCELL_ASAP7_75t_R`` by ``swapMaster``. The two masters have the same
+   size and pins, so no wire moved. The slice's DEF and GDS were written
+   again with the flow's own stream-out, and the top's GDS was merged again
+   from its unchanged DEF and the new slice GDS.
+2. ``signoff run signoff/pdc_slice.toml --only lvs,drc`` on the new slice
+   GDS and database: lvs 7 of 7 items passed, drc 3 of 3.
+3. ``signoff run signoff/pdc_cache.toml --only lvs`` on the new top GDS::
+
+     PASS  lvs          7 of 7 items passed, 253 s
+             note: traced to their pins, and not checked inside: pdc_slice
+             note: nothing fails under the pending row pdc_cache:lvs:wells in signoff 1.6d: remove the row if its fault is mended
+
+So the top's n-well item accepts the slices' n-wells once they are tapped
+by the same master as the top's own. Why 185 of each slice's 737 n-wells
+passed with the other master was not found. The slice's floorplan now
+places ``TAPCELL_ASAP7_75t_R`` as taps and end caps, the pending row is
+removed, and the item is judged again in the next full build (see the
+README's table for the run).

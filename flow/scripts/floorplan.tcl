@@ -114,10 +114,14 @@ foreach {x1 y1 x2 y2} $channels {
 }
 
 # ROWS AND TAPS
-# Rows stop 2 um from every macro, which leaves room for pin access.
+# Rows stop 2 um from every macro, which leaves room for pin access. The
+# slice takes the top's tap master, TAPCELL_ASAP7_75t_R, so that one tap
+# cell serves the whole hierarchy: with TAPCELL_ASAP7_75t_L here, sign-off's
+# n-well item at the top found 2,208 of the slices' n-wells without a tap,
+# though the slice's own run passed them (runs/lvs_wells.rst).
 tapcell -distance 25 \
-  -tapcell_master TAPCELL_ASAP7_75t_L \
-  -endcap_master TAPCELL_ASAP7_75t_L \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 2 \
   -halo_width_y 2
 
