@@ -134,7 +134,7 @@ proc top_port_reference {clock} {
 # both levels have their trees.
 set ::flat_port_reference top_port_reference
 set constraints_dir [expr {[info exists ::env(FLAT_CONSTRAINTS)] ? $::env(FLAT_CONSTRAINTS) : "constraints"}]
-set sdc_mode [expr {$mode eq "capture" ? "shift" : $mode}]
+set sdc_mode [dict get {func func shift shift capture shift atspeed func} $mode]
 read_sdc $constraints_dir/pdc_cache.$sdc_mode.sdc
 if {$::env(CLOCK_TREE)} {
   set_propagated_clock [all_clocks]
@@ -177,4 +177,15 @@ if {$mode eq "capture"} {
   set_input_delay {*}$ring_reference -min 0 -add_delay [get_ports scan_en]
   set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
   set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+}
+
+# AT-SPEED CAPTURE
+# The atspeed mode times a launch and a capture pulse at the functional
+# clocks in test mode: the functional mode's constraints with test_mode held
+# at 1 and scan_en at 0. Test mode takes the resets from their pins and
+# disables the SRAMs; the switch of scan_en around the two pulses is timed
+# at the shift clock by the capture mode.
+if {$mode eq "atspeed"} {
+  unset_case_analysis [get_ports test_mode]
+  set_case_analysis 1 [get_ports test_mode]
 }

@@ -18,7 +18,7 @@ source "$work/flat.env"
 # Sessions of one mode run side by side, each on one thread.
 status=0
 logs=()
-for mode in ${FLAT_MODES:-func shift capture}; do
+for mode in ${FLAT_MODES:-func shift capture atspeed}; do
   for corner in SS FF; do
     logs+=("$work/$mode.$corner.log")
     CORNER=$corner MODE=$mode FLAT_WORK=$work PARASITICS=$PARASITICS CLOCK_TREE=$CLOCK_TREE \
@@ -54,11 +54,11 @@ awk '
     value[hop, session " " kind] = $6
   }
   END {
-    print "hop,func setup SS,func hold FF,shift setup SS,shift hold FF,capture setup SS,capture hold FF"
-    split("func SS setup,func FF hold,shift SS setup,shift FF hold,capture SS setup,capture FF hold", columns, ",")
+    print "hop,func setup SS,func hold FF,shift setup SS,shift hold FF,capture setup SS,capture hold FF,atspeed setup SS,atspeed hold FF"
+    split("func SS setup,func FF hold,shift SS setup,shift FF hold,capture SS setup,capture FF hold,atspeed SS setup,atspeed FF hold", columns, ",")
     for (i = 1; i <= hops; i++) {
       line = order[i]
-      for (j = 1; j <= 6; j++) {
+      for (j = 1; j <= 8; j++) {
         key = order[i] SUBSEP columns[j]
         line = line "," ((key in value) ? value[key] : "-")
       }
@@ -71,4 +71,4 @@ column -t -s, "$work/hops.csv" | sed 's/^/  /'
 if [ $status != 0 ]; then
   fail "see $work/*.log"
 fi
-echo "PASS flat timing: func, shift and capture at SS and FF"
+echo "PASS flat timing: func, shift, capture and atspeed at SS and FF"

@@ -142,7 +142,7 @@ foreach {match name value} [regexp -all -inline -line {^set (\w+) (\d+)\s*$} $sd
 }
 regexp {set_clock_uncertainty -setup (\d+)} $sdc_text -> setup_uncertainty
 
-if {$mode eq "func"} {
+if {$sdc_mode eq "func"} {
   set core_period [dict get $sdc_values core_period]
   set ring_period [dict get $sdc_values ring_period]
   set lane [dict get $sdc_values lane_budget]
