@@ -144,8 +144,11 @@ of every flop are timed at 10 ns and ``scan_en`` reaches every SE pin with
 4,000 ps of input delay against each shift clock. That covers a capture
 cycle at the shift clock and the switch of ``scan_en`` on either side of
 it. The worst hold at a switching SE pin is 6.3 ps at FF, at a flop of the
-top's transmit ingress (runs/flat_test_modes.rst). At-speed capture at the
-functional clock is timed nowhere.
+top's transmit ingress. A fourth mode, ``atspeed``, times a launch and a
+capture pulse at the functional clocks: the functional constraints with
+``test_mode`` held at 1, so that the resets come from their pins and the
+SRAMs are disabled (runs/flat_test_modes.rst). The tester must switch
+``scan_en`` at the shift clock, since only the capture mode times it.
 
 OpenSTA passes no clock through an ``ICGx1_ASAP7_75t_R`` whose SE pin is
 held at 1, and times nothing at the registers behind it. The flat check

@@ -94,9 +94,33 @@ not move. The worst hold at a switching SE pin is +6.3 ps at FF, from
 ``scan_en`` to ``u_ingress_tx.skid_q[10]`` of the top. Into the slices the
 switch has at least 74.9 ps of hold and 4,494.8 ps of setup.
 
-Not checked
------------
+At-speed capture
+----------------
 
-At-speed capture at the functional clock is not timed, since the
-specification does not ask for it. Sign-off's own shift mode
-was not changed, and its figures are those of the release run.
+A launch and a capture pulse at the functional clocks, with ``scan_en`` low
+and ``test_mode`` high, were timed nowhere. Flat timing has a fourth mode,
+``atspeed``, for them: the functional constraints with ``test_mode`` held
+at 1. Test mode disables the SRAMs and takes both resets from their pins
+past the synchronizers, so ``rst_n`` then reaches the core reset registers
+through the bypass, under the 1,176 ps bound of the functional SDC. The
+switch of ``scan_en`` around the two pulses stays with the capture mode at
+the shift clock.
+
+On the working build (run atspeed_mode, commit b993dd5 of the check) the
+mode passes, with the functional mode's figures::
+
+   flat atspeed SS: setup WNS 5.4 ps, TNS 0.0 ps, hold WNS 16.9 ps, TNS 0.0 ps
+   flat atspeed FF: setup WNS 272.0 ps, TNS 0.0 ps, hold WNS 3.7 ps, TNS 0.0 ps
+   registers: 0 of 18764 scan flops without a timed scan input
+
+``tests/flat_timing_fails.sh`` has a third case for it. A copy of the
+functional SDC bounds the path from ``rst_n`` to the D pin of the top's
+core reset register to 300 ps. The func mode has no such path and passes,
+and the atspeed mode fails on it::
+
+   flat atspeed SS: setup WNS -424.6 ps, TNS -424.6 ps, hold WNS 16.9 ps, TNS 0.0 ps
+   Startpoint: rst_n (input port clocked by clk)
+   Endpoint: u_reset.core_reset_n$_DFF_P_
+
+Sign-off's own modes were not changed, and its figures are those of its
+runs.

@@ -55,3 +55,26 @@ if ! grep -qE "^registers: [1-9][0-9]* of [0-9]+ scan flops without a timed scan
   exit 1
 fi
 echo "the flat timing check failed on the held clock gates, as it should"
+
+# RESET BYPASS AT SPEED
+# In test mode rst_n reaches the top's core reset register through the
+# synchronizer's bypass. A copy of the functional constraints bounds that
+# path to 300 ps, far below its wire. The func mode has no such path and
+# must pass, and the atspeed mode must fail on it.
+cp constraints/*.sdc "$work/constraints/"
+cat >> "$work/constraints/pdc_cache.func.sdc" <<'SDC'
+set_max_delay -ignore_clock_latency 300 -from [get_ports rst_n] -to [get_pins {u_reset.core_reset_n$_DFF_P_/D}]
+SDC
+if FLAT_CONSTRAINTS=$work/constraints FLAT_WORK=$work/atspeed \
+    FLAT_MODES="func atspeed" scripts/flat_timing.sh > "$work/atspeed.log" 2>&1; then
+  tail -20 "$work/atspeed.log"
+  echo "the flat timing check passed a reset bypass that misses its bound"
+  exit 1
+fi
+grep -E "^(flat|PASS|FAIL)" "$work/atspeed.log"
+if ! grep -q "^PASS flat timing func SS" "$work/atspeed.log" \
+    || ! grep -q "^FAIL flat timing atspeed SS" "$work/atspeed.log"; then
+  echo "the flat timing check failed, but not on the at-speed reset bypass alone"
+  exit 1
+fi
+echo "the flat timing check failed on the at-speed reset bypass, as it should"
