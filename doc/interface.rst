@@ -185,8 +185,15 @@ Under contention a response comes later but is never dropped. The two
 request ports take turns at a slice's last credit and at the last free ID,
 so one port cannot hold the other off a slice. A request that competes with
 the other port for a busy slice is answered at most 51 cycles after it was
-accepted, as long as the slices east of it send no responses and no reclaim
-is under way (specification, "Steering and credits").
+accepted in slices 2 and 3, and at most 85 in slices 0 and 1, whose own
+responses can wait for a free lane behind responses from the east. A
+free-way command for the same slice can delay a transmit request further.
+The specification's "Steering and credits" section gives these bounds.
+
+The testbench keeps slice 0 and then slice 1 full from the transmit port
+while the receive port sends to the two slices east of it, and fails if a
+request to the slice takes more than 85 cycles or two of its responses are
+more than 5 cycles apart.
 
 Reset at the ports
 ------------------
@@ -497,15 +504,14 @@ entry holds, valid or not, and the slice compares all 16 bits of the ID.
 A reclaim ends when the ID's bit is set in the free bitmap, which RECLAIMED
 counts, and the slice frees the way a few cycles before that. With no
 other reclaim under way, the bit is set at most 104 ``clk`` cycles after a
-close by key was accepted, whatever the two request ports send, and 35
-cycles after it when both ports are otherwise idle. Map writes of creates
-queued ahead of the clear can add up to 17 cycles, and a close by local ID
-can also wait for its map read. At most 16 notices wait at once, and the
-last of them has its bit set at most 253 cycles after it entered the queue.
-These figures hold in slices 2 and 3, and in slices 0 and 1 while no slice
-east of them sends a response. A slice that keeps a response in its
-holding register issues more slowly, and no bound is given for reclaims in
-it.
+close by key was accepted in slices 2 and 3, and 165 in slices 0 and 1,
+whatever the two request ports send. It is set 35 cycles after the close
+when both ports are otherwise idle. Map writes of creates queued ahead of
+the clear can add up to 17 cycles, and a close by local ID can also wait for
+its map read. At most 16 notices wait at once, and the last of them has its
+bit set at most 253 cycles after it entered the queue. That last figure
+holds in slices 2 and 3, and in slices 0 and 1 while no slice east of them
+sends a response.
 
 The testbench holds the design to two cases. With the transmit port
 saturated and three closes accepted on consecutive cycles, a create

@@ -375,12 +375,46 @@ The worst wait starts with both ports sending to an idle slice in every
 cycle. The two lanes take the slice's 16 credits in 8 cycles, and a port's
 twelfth request is then accepted with three of its own requests ahead of it
 at edge 2. Each of the four takes every second returned credit, so the
-request is the 24th of the slice's busy period. The slice answers one
-request every two cycles while its holding register is empty, so a transmit
-request is answered at most 51 cycles after it was accepted, and a receive
-request at most 49. Under steady traffic from both ports the figure is 46.
-A free-way command for the same slice shares lane B and can add a few
-cycles (54 were seen in a scratch simulation).
+request is the 24th of the slice's busy period. This holds for the receive
+port too, because lane A goes first only while the slice's turn bit is
+clear, and the last of the 16 credits can leave it set. The slice answers one
+request every two cycles while its holding register is empty, so a request
+of either port is answered at most 51 cycles after it was accepted. Under
+steady traffic from both ports the figure is 46.
+
+A free-way command for the same slice shares lane B. Once it has waited
+out its 8 cycles it takes lane B's turn ahead of a transmit request, which
+becomes the 26th and is answered within 55 cycles. Each further command
+moves the request back two places. At most four commands can do so in one
+wait. A command that takes a credit then has 15 requests ahead of it, so it
+is still outstanding when a fifth could take one, and the reclaim engine
+allows four outstanding commands. The receive port is not affected.
+
+In slices 0 and 1 the east lanes can hold the slice's responses, and each
+pair of its issues after the first can then take 3 cycles more (see
+"Response injection"). The 24th response of a busy period leaves up to 34
+cycles later, which gives these bounds from acceptance to response:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request competing for a busy slice
+     - Slices 2 and 3
+     - Slices 0 and 1
+   * - either port, no free-way command
+     - 51
+     - 85
+   * - transmit port, one free-way command of the slice
+     - 55
+     - 92
+   * - transmit port, four free-way commands of the slice
+     - 67
+     - 113
+
+Run east_holds, a scratch search over streams at both ports that keep slice
+0 or 1 full while sending to the slices east of it, saw 50 cycles on the
+receive port and 51 on the transmit port when nothing was held, and 53 and
+58 (63 with a free-way command) with holding.
 
 Free IDs
 ~~~~~~~~
@@ -426,17 +460,40 @@ four free-way commands are outstanding, and each takes a credit of its
 slice like a request.
 
 A reclaim's worst case comes from the steering's worst wait. The notice
-reaches the top at most 50 cycles after a close by key is accepted, and at
-most 48 for a close on the receive port. The clear and the move to the
+reaches the top at most 50 cycles after a close by key is accepted. The
+clear and the move to the
 command register take at most 21 cycles, with eight creates queued ahead of
 the clear, and 4 without. A command reaches its completion at most 47
 cycles after it enters the command register (17 for lane B when both ports
 fill the slice during its 8-cycle yield, and 30 in the slice), and the bit
-is set at most 4 cycles later. With no other reclaim under way and no
-response held in the slice, one reclaim therefore ends at most 104 cycles
-after the close was accepted, or 121 with creates ahead of its clear.
-These figures assume that the slice holds no response, which is always the
-case in slices 2 and 3.
+is set at most 4 cycles later. With no other reclaim under way, one reclaim
+therefore ends at most 104 cycles after the close was accepted, or 121 with
+creates ahead of its clear.
+
+In slices 0 and 1 holding adds three terms. The close's own response comes
+up to 34 cycles later, as for any competing request. The two credits that
+the command may wait for after its yield can return 7 cycles apart instead
+of 4. The 16 responses up to the command's completion can take 56 cycles
+instead of 32. A command then reaches its completion at most 74 cycles
+after it enters the command register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - One reclaim, cycles
+     - Slices 2 and 3
+     - Slices 0 and 1
+   * - close accepted to free bit set
+     - 104
+     - 165
+   * - the same, creates queued ahead of the clear
+     - 121
+     - 182
+   * - notice to completion
+     - 69
+     - 96
+
+The longest reclaim in run east_holds took 110 cycles, in slice 1.
 
 Response ports
 ~~~~~~~~~~~~~~
@@ -538,6 +595,36 @@ The slice puts its response into lane A if the word arriving from the east in
 that cycle is empty, else into lane B if that one is, else it keeps the
 response in its holding register and stops issuing. Responses already on a
 lane always pass.
+
+Slice 3 sends on lane A only, so slice 2 always finds lane B empty and never
+holds. In slices 0 and 1 a hold is short but can cost issue cycles:
+
+- Both lanes are full at slice 1's east edge only when slices 2 and 3 place
+  a response in the same cycle. A slice's stage B register holds a response
+  at most every second cycle, so this never happens in two consecutive
+  cycles. At slice 0 both lanes are full only when slice 1 passes two words
+  or adds its own to one, and neither can repeat in the next cycle.
+- A held response therefore waits exactly one cycle, and the second
+  holding entry is never used in the assembled block. HOLD_CYCLES grows by
+  at most one for each response of the slice.
+- The hold stops issue in that cycle. The held lookup issued four cycles
+  earlier, so if the slice also issued two cycles earlier, the stopped cycle
+  was its next issue slot and the one after it is barred by the spacing
+  rule. When both responses of such a pair are held, the next issue comes
+  five cycles after the second, and the pair takes 7 cycles instead of 4.
+
+While it has a request due, slice 0 or 1 therefore sends its responses at
+most 5 cycles apart, and the 2m-th response after any response follows it
+within 7m cycles. In a busy period that starts from an idle slice, the n-th
+response leaves at most 3 * ceil(n/2) - 2 cycles later than without holding.
+A scratch cycle model of the issue spacing, pipeline and injection of all
+four slices, which tries every issue pattern of the east slices, gave the
+same figures (runs/east_holds.rst). They need the east slices to issue in
+step with the held one. Run east_row, which drives the lanes of four slices directly, delayed
+the 24th response by 31 cycles. At the request ports holding costs much less
+(run east_holds). The ports accept at most two requests a cycle, and
+responses to requests accepted in one cycle travel together, so a third
+response at the same place and time must come from a slice with a queue.
 
 Order
 -----

@@ -44,6 +44,11 @@ module pdc_cache_tb;
 
   localparam int BUSY_LATENCY = 51;           // the 24th request of a busy period, the other port keeping the slice full
 
+  // The same request in slice 0 or 1 when responses from the east hold both
+  // responses of every issue pair, which adds 3 cycles a pair after the first.
+  localparam int EAST_BUSY_LATENCY = 85;
+  localparam int EAST_RESPONSE_GAP = 5;       // a busy slice 0 or 1 issues twice in at most 7 cycles, at gaps 2 and 5
+
   // Notice taken to completion, for one reclaim while the receive port keeps
   // the slice full. The notice is queued a cycle later, the clear and the
   // move to the command register take at most 21 cycles, and the command
@@ -1262,6 +1267,84 @@ module pdc_cache_tb;
     settle_reclaims();
   endtask
 
+  // TURNS UNDER EAST RESPONSES
+  // The transmit port keeps slice 0 or 1 full while the receive port sends to
+  // the two slices east of it and to the slice itself in turn. Their responses
+  // fill both lanes at the slice often enough to hold its own.
+  task automatic busy_slice_east(int slice);
+    owned_t targets[SLICES][$];
+    int unsigned tags[$];
+    int order[4];
+    int pick;
+    int step;
+    int latency;
+    int largest;
+    logic [15:0] holds_before;
+    logic [15:0] holds_after;
+    longint stop;
+    longint answered[$];
+    longint gap;
+
+    for (int other = slice; other <= slice + 2; other++) begin
+      owned_t created[$];
+      for (int index = 0; index < 3; index++)
+        create_one(empty_location(other), created);
+      targets[other] = created;
+    end
+    wait_cycles(20);
+    ring_read(1 + slice, REG_HOLD_CYCLES, holds_before);
+
+    order = '{slice + 1, slice + 2, slice + 1, slice};
+    step = 0;
+    stop = cycle + 420;
+    while (cycle < stop) begin
+      for (int port = 0; port < 2; port++)
+        while (queue[port].size() < 2) begin
+          int target;
+          target = port == 1 ? slice : order[step % 4];
+          if (port == 0)
+            step++;
+          pick = $urandom_range(targets[target].size() - 1);
+          if (target == slice)
+            tags.push_back(send(port[0], key_request(targets[target][pick].key, targets[target][pick].psn, 1'b0, 1'b0)));
+          else
+            void'(send(port[0], key_request(targets[target][pick].key, targets[target][pick].psn, 1'b0, 1'b0)));
+          targets[target][pick].psn++;
+        end
+      @(negedge clk);
+    end
+    wait_quiet();
+    ring_read(1 + slice, REG_HOLD_CYCLES, holds_after);
+
+    largest = 0;
+    answered.delete();
+    foreach (tags[index]) begin
+      if (!answers.exists(tags[index]))
+        continue;
+      answered.push_back(answer_cycle[tags[index]]);
+      latency = int'(answer_cycle[tags[index]] - accept_of(tags[index]));
+      if (latency > largest)
+        largest = latency;
+      if (latency > EAST_BUSY_LATENCY)
+        fail($sformatf("slice %0d kept full under east responses: tag %0d answered after %0d cycles, the bound is %0d",
+                       slice, tags[index], latency, EAST_BUSY_LATENCY));
+    end
+    if (holds_after == holds_before)
+      fail($sformatf("slice %0d held no response under east responses, so the case was not driven", slice));
+
+    // The queue stays full from the first answer to the last
+    answered.sort();
+    gap = 0;
+    for (int index = 1; index < answered.size(); index++)
+      if (answered[index] - answered[index - 1] > gap)
+        gap = answered[index] - answered[index - 1];
+    if (gap > EAST_RESPONSE_GAP)
+      fail($sformatf("slice %0d kept full under east responses: %0d cycles between two of its responses, the bound is %0d",
+                     slice, gap, EAST_RESPONSE_GAP));
+    $display("back_to_back: slice %0d kept full under east responses, %0d hold cycles, answered in at most %0d cycles, %0d apart",
+             slice, 16'(holds_after - holds_before), largest, gap);
+  endtask
+
   task automatic run_back_to_back();
     owned_t one[$];
     logic [39:0] keys[4];
@@ -1331,6 +1414,8 @@ module pdc_cache_tb;
     for (int slice = 0; slice < SLICES; slice++)
       for (int busy = 0; busy < 2; busy++)
         busy_slice_turns(slice, busy[0]);
+    for (int slice = 0; slice < 2; slice++)
+      busy_slice_east(slice);
   endtask
 
   // RECLAIM UNDER TRANSMIT LOAD
