@@ -254,9 +254,27 @@ and FF loaded together, and the routed row uses extracted parasitics.
      - 0
      - 0 (router)
      - 2,933
+   * - release_1_2
+     - both levels, 91.80 x 214.65 and 495.94 x 218.97
+     - clean checkout to GDS, both sign-off runs (both SIGNOFF PASS), project checks
+     - +5.4 slice, +17.7 top
+     - 0
+     - +10.3 slice, +3.7 top (FF)
+     - 0 (slice), not recorded (top)
+     - 0 (router)
+     - 3,541 slice, 2,933 top
+   * - east_holds
+     - top, RTL only
+     - scratch simulations and a cycle model of slices 0 and 1 under east responses
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - flat_test_modes
      - both levels, 91.80 x 214.65 and 495.94 x 218.97
-     - flat timing on the hand-off views, func, shift and capture
+     - flat timing on the hand-off views, func, shift, capture and atspeed
      - +5.4 (func, SS)
      - 0
      - +5.4 (FF, every mode)
@@ -265,7 +283,7 @@ and FF loaded together, and the routed row uses extracted parasitics.
      - not recorded
    * - lvs_wells
      - top, 495.94 x 218.97
-     - sign-off lvs alone on the working build equal to release 1.1
+     - sign-off lvs alone on the working build equal to release 1.1, then with the slice's taps swapped to the top's master
      - not run
      - not run
      - not run

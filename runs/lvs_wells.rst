@@ -106,6 +106,9 @@ in a scratch build on the working build's databases:
 So the top's n-well item accepts the slices' n-wells once they are tapped
 by the same master as the top's own. Why 185 of each slice's 737 n-wells
 passed with the other master was not found. The slice's floorplan now
-places ``TAPCELL_ASAP7_75t_R`` as taps and end caps, the pending row is
-removed, and the item is judged again in the next full build (see the
-README's table for the run).
+places ``TAPCELL_ASAP7_75t_R`` as taps and end caps, and the pending row
+is removed. Release 1.2, built from a clean checkout with that floorplan,
+passes the item at both levels (runs/release_1_2.rst)::
+
+   PASS  lvs          7 of 7 items passed, 498 s
+   wells: 0 n-wells reach no tap (fill every row)

@@ -7,29 +7,24 @@ ASAP7. The top level, `pdc_cache`, hashes or looks up each request and sends
 it east to one of four copies of a hardened slice, `pdc_slice`, standing in a
 row. Every slice answers at the same latency of 16 cycles.
 
-![Routed top with the four slices merged, M1 to M7, from the top rebuilt after the steering change (make layout-picture)](runs/top_layout.png)
+![Routed top with the four slices merged, M1 to M7, from the top of run lane_turns, whose database release 1.2 equals (make layout-picture)](runs/top_layout.png)
 
-The slice is signed off: its `signoff run` ends in SIGNOFF PASS. The top's
-run ends in SIGNOFF OPEN with one item open, the n-well item of lvs, which
-`signoff` reports at the slices' own n-wells although the slice's run
-passes them (a `tool:` row, see Open items). Flat timing and every own
-target pass.
-
-Release 1.1 (commit a2909c3, runs/release_1_1.rst) is the last build made
-by one `make signoff` from a clean checkout. The top's steering changed
-after it (see RTL freeze), so the top was rebuilt to GDS on the working
-build, whose slice databases equal release 1.1's. All figures below come
-from that build of commit 81abe7f, run lane_turns (runs/lane_turns.rst):
-the sign-off runs of both levels and `make checks` after them. What is
-closed and what is open is listed under Closed and Open items.
+Both levels are signed off. Release 1.2 (commit b993dd5), built by one
+`make signoff` from a clean checkout, ends in SIGNOFF PASS at `pdc_slice`
+and at `pdc_cache`, and flat timing and every own target pass
+(runs/release_1_2.rst). The figures below come from that run, except the
+function figures (bench, mutants and coverage), which come from the
+`--record` runs of commit d795210 on the same build. That commit only adds
+a testbench check, and the figures did not move.
+What is closed and what is open is listed under Closed and Open items.
 
 ## Targets and results
 
-Figures marked "est." rest on the typical-only SRAM views. "Slice sign-off"
-and "top sign-off" are the two `signoff run`s of run lane_turns, and
-`make checks` ran after them. The fixes behind the slice's last slew pin
-and the top's slew, clock-pin and insertion figures are in
-runs/slice_slew_eco.rst and runs/top_fanout_and_branches.rst.
+Figures marked "est." rest on the typical-only SRAM views. "Slice
+sign-off" and "top sign-off" are the two `signoff run`s of release 1.2,
+and `make checks` ran after them in the same run. The fixes behind the
+slice's last slew pin and the top's slew, clock-pin and insertion figures
+are in runs/slice_slew_eco.rst and runs/top_fanout_and_branches.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -38,9 +33,9 @@ runs/slice_slew_eco.rst and runs/top_fanout_and_branches.rst.
 | Hold at FF, slice | not negative | +10.3 ps (est.) | slice sign-off |
 | Hold at FF, top | not negative | +3.7 ps (est.) | top sign-off |
 | Slew, capacitance and fanout | 320 ps data, 60 ps clock pins at TT | slew and capacitance pass at both levels; fanout is not judged, because neither Liberty nor the SDC limits it | both sign-off runs |
-| Flat timing | setup and hold not negative, both modes, SS and FF | passes in the func and shift modes at SS and FF with every scan flop timed, and in a capture mode at the shift clock (runs/flat_test_modes.rst) | `make checks` |
+| Flat timing | setup and hold not negative, both modes, SS and FF | passes in the func and shift modes at SS and FF with every scan flop timed, in a capture mode at the shift clock and in an at-speed capture mode at the functional clocks (runs/flat_test_modes.rst) | `make checks` |
 | Throughput, uniform peers | at least 1.5 requests a cycle | 1.558 | bench `+test=workload` |
-| Latency against the other port | at most 51 cycles for a request that competes with the other port for a busy slice (specification, "Steering and credits") | 36 to 37 cycles from the transmit port, 34 to 35 from the receive port | bench `+test=back_to_back` |
+| Latency against the other port | at most 51 cycles for a request that competes with the other port for a busy slice, 85 in slices 0 and 1 under responses from the east (specification, "Steering and credits") | 36 to 37 cycles from the transmit port, 34 to 35 from the receive port; 58 in slices 0 and 1 under east responses, with responses at most 5 cycles apart (runs/east_holds.rst) | bench `+test=back_to_back` |
 | Reclaim under a receive stream | completion at most 1 + 21 + 47 = 69 cycles after the notice (specification, "Reclaim") | last `CLOSING` 34 cycles after the notice | bench `+test=close_race` |
 | Uncontended latency | at most 16 cycles, equal for all slices | 16, spread 0 in RTL, and 16, spread 0 on the final top netlist | bench `+test=latency`, gate-level run of the top's sign-off |
 | Clock insertion, flat | at most 595 ps to every flop and SRAM pin | 576.5 ps at the read clock of `u_freemap.u_macro` | `make checks` |
@@ -158,19 +153,25 @@ the mode holds their SE pins at 1. The shift mode now holds only the scan
 flops' SE pins, the check fails on any scan flop without a timed scan
 input, and a capture mode was added (runs/flat_test_modes.rst).
 
+After release 1.1:
+
+- The top's lvs item `wells`, which had reported 2,208 of the slices'
+  n-wells without a tap while the slice's own run passed them. The slice
+  placed `TAPCELL_ASAP7_75t_L` and the top `TAPCELL_ASAP7_75t_R`. With
+  the slice's taps swapped to the top's master on its routed database,
+  the top's lvs passed all seven items, and the slice's floorplan now
+  places that master (runs/lvs_wells.rst). Release 1.2 passes the item.
+- At-speed capture: flat timing has an `atspeed` mode, the functional
+  constraints with `test_mode` held at 1 (runs/flat_test_modes.rst).
+- Latency and reclaim bounds in slices 0 and 1, whose responses can wait
+  behind responses from the east: 85 cycles for a competing request and
+  165 for one reclaim, against 51 and 104 in slices 2 and 3. The receive
+  port's old bound of 49 was exceeded (50) and is now 51 like the
+  transmit port's. `back_to_back` checks the new bound and the 5-cycle
+  response gap (runs/east_holds.rst).
+
 ## Open items
 
-- Top, lvs `wells`: `signoff` reports 2,208 n-wells without a tap, each at
-  the middle of a slice's row, and notes that it traces `pdc_slice` only to
-  its pins. The slice's own run passes the item on the same GDS. This is a
-  `tool:` row in `signoff/pending`. Our own trace stands in for it:
-  `make well-taps` counts every n-well of the merged GDS against the tap
-  cells at any depth, and finds each one tapped (5,303 n-wells, 2,948 of
-  them by the slices' own taps). The count of 2,208 is 552 n-wells in each
-  slice, and only the groups west of the macros, east of `u_tag` and
-  across the full width add up to it. The slice's other 185 n-wells hold
-  the same tap cells at both ends, so the count is still not explained
-  (runs/lvs_wells.rst).
 - Mutant survivors: eleven remain (slice 19, 25, 93, 101, 107; top 5, 23,
   26, 93, 102, 105). The draw changed with the steering, and its two new
   survivors (top 103, slice 27) got checks that catch them.
@@ -186,18 +187,11 @@ input, and a capture mode was added (runs/flat_test_modes.rst).
   routed globally with no overflow, but the incremental route after timing
   repair did not end in 35 minutes and was stopped
   (runs/slice_outline_53.rst).
-- At-speed capture: sign-off times the functional and shift modes that the
-  specification's limits define. Our flat timing adds a capture mode at the
-  shift clock, with `scan_en` free, which times the capture cycle and the
-  switch of `scan_en` (runs/flat_test_modes.rst). Capture at the
-  functional clock is timed nowhere.
-- Latency and reclaim bounds: the specification's 51 cycles for a request
-  that competes with the other port for a busy slice, and 104 cycles for
-  one reclaim, hold while the slice's holding register stays empty, which
-  is always the case in slices 2 and 3. For slices 0 and 1 under responses
-  from the east no bound is derived, and a free-way command for the same
-  slice can add a few cycles to a contended request (54 seen in a scratch
-  simulation).
+- Latency bounds, what is argued only: the transmit figures with free-way
+  commands rest on the reclaim engine's limit of four outstanding
+  commands, which was not measured, and the 253-cycle figure for 16
+  queued notices is not derived for slices 0 and 1 under east responses
+  (runs/east_holds.rst).
 - Unknown values after power-up: the reverse map's initialization clears
   each entry's valid bit and keeps its slice, set and way. A local request
   naming an index that has never been created since power-up steers by
@@ -207,41 +201,27 @@ input, and a capture mode was added (runs/flat_test_modes.rst).
   the interface description says. The four-state simulation in CI sends
   no such request.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit a2909c3. Its run, `make signoff THREADS=8` on a
-clean clone with build/ empty, took 232 minutes (19:00 to 22:53) and gave
-the figures of runs/release_1_1.rst. Verdicts:
-
-| Run | Verdict |
-|---|---|
-| `signoff run signoff/pdc_slice.toml` | SIGNOFF PASS, 29 passed |
-| `signoff run signoff/pdc_cache.toml` | SIGNOFF OPEN, 30 passed, lvs open on its n-well item (pending, `tool:`) |
-| `make checks` | scan shift, flat timing, own targets and n-well trace pass |
-| `signoff run signoff/pdc_slice.toml --release` | SIGNOFF PASS, 29 passed |
-| `signoff run signoff/pdc_cache.toml --release` | SIGNOFF FAIL, 30 passed, lvs failed on its n-well item (a release admits no open item) |
-
-The slice is signed off. The top is not. Its one open item is the n-well
-item, which stands as a tool limit with our own trace in its place, and
-the open items above list what else is known. Release 1.0 (commit
-29988c1, runs/release_1_0.rst) had the same verdicts with the M8 pairs
-0.4 um apart.
-
-## Current build
-
-The top's steering changed after release 1.1, and its RTL, synthesis and
-layout with it. The slice's databases are release 1.1's. Run lane_turns
-rebuilt the top from synthesis to its views on the working build
-(`make cache-views`, 44 minutes at 10 threads) and judged both levels:
+Release 1.2 is commit b993dd5. Its run, `make signoff THREADS=8` on a
+clean clone with build/ empty, took 243 minutes (09:28 to 13:31)
+and gave the figures of runs/release_1_2.rst. The function figures were
+then recorded on the same build from commit d795210, whose bench
+adds the check of runs/east_holds.rst and whose RTL and flow are those of
+the release. Verdicts:
 
 | Run | Verdict |
 |---|---|
-| `signoff run signoff/pdc_slice.toml --record` | SIGNOFF PASS, 28 passed, figures recorded in runs/signoff.csv |
-| `signoff run signoff/pdc_cache.toml --record` | SIGNOFF OPEN, 29 passed, lvs open on its n-well item (2,208, pending, `tool:`), figures recorded |
-| `make checks` | scan shift, flat timing in three modes, own targets and n-well trace pass |
-| `.ci/run`, clean clone of commit 81abe7f | passed in 13.0 minutes |
+| `signoff run signoff/pdc_slice.toml` | SIGNOFF PASS, 28 passed |
+| `signoff run signoff/pdc_cache.toml` | SIGNOFF PASS, 30 passed |
+| `make checks`, fail tests and floorplan check | every check passes, and each fail test fails its broken input |
+| `signoff run signoff/pdc_slice.toml --record`, commit d795210 | SIGNOFF PASS, 27 passed, figures equal to those in runs/signoff.csv |
+| `signoff run signoff/pdc_cache.toml --record`, commit d795210 | SIGNOFF PASS, 29 passed, figures equal to those in runs/signoff.csv |
+| `signoff run signoff/pdc_slice.toml --release`, commit d795210 | SIGNOFF PASS, 28 passed; at the release bars the main bench alone counts (mutants 27 of 30 and 16 of 20, coverage 99.1% and 97.4%) |
+| `signoff run signoff/pdc_cache.toml --release`, commit d795210 | SIGNOFF PASS, 30 passed |
+| `.ci/run`, clean clone of commit 75bb799 (the tap and at-speed changes) | passed in 16.9 minutes at 6 threads, beside this run |
 
-The `--release` runs were not repeated on this build. The top's would fail
-on the same n-well item, as at release 1.1.
-
-No `make signoff` from a clean checkout of the current commit was run.
+Both levels are signed off. Release 1.1 (commit a2909c3,
+runs/release_1_1.rst) and release 1.0 (commit 29988c1,
+runs/release_1_0.rst) signed off the slice only, and the top's steering
+changed after them (runs/lane_turns.rst).
