@@ -354,8 +354,8 @@ What is not signed off
 The block is signed off only when one ``make signoff`` run gives SIGNOFF
 PASS at both levels and the project's own checks pass. The README lists the
 verdict of the last run and every open item, and ``signoff/pending`` holds
-each open sign-off item with its figure. Beyond those, the following are outside what the
-block's sign-off can show:
+each open sign-off item with its figure (release 1.2 has none). Beyond
+those, the following are outside what the block's sign-off can show:
 
 - The SRAM views of the ASAP7 kit are typical only, so every timing and
   power figure that involves a macro is an estimate, derated by 10% in the
@@ -368,7 +368,8 @@ block's sign-off can show:
   engine, which the port budgets stand for.
 - The scan chains are checked by a shift simulation through every chain.
   No ATPG has been run.
-- The top's sign-off does not look inside the slices for their tap cells,
-  and reports their n-wells as untapped. The slice's own run passes them,
-  and our trace of the merged GDS (``make well-taps``) finds every n-well
-  of the block tapped.
+- The slices and the top use one tap cell, ``TAPCELL_ASAP7_75t_R``. With
+  another flavour in the slices, the top's sign-off reported the slices'
+  n-wells as untapped, although the slice's own run passed them. A chip
+  that places the block must not swap its tap cells to another flavour
+  without running the n-well check at the chip level.
