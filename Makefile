@@ -50,6 +50,7 @@ ci-floorplan-check: slice-place
 # LEVELS
 include mk/pdc_slice.mk
 include mk/pdc_cache.mk
+include mk/eco1.mk
 include model/model.mk
 include mk/checks.mk
 
