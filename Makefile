@@ -10,18 +10,18 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 # CONTINUOUS INTEGRATION
 # CI places the slice alone. The top is judged early on its synthesized
-# netlist, against the views of the placed slice. Three lanes run side by
-# side on half of THREADS each: the function checks of each level, and the
-# slice's flow with the checks that share its database. The function checks
-# spend much of their time in builds and proofs on one core, so the lanes
-# overlap well.
+# netlist, against the views of the placed slice. Four lanes run side by
+# side on half of THREADS each: the function checks of each level and of
+# the patched top of ECO 1, and the slice's flow with the checks that share
+# its database. The function checks spend much of their time in builds and
+# proofs on one core, so the lanes overlap well.
 CI_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
 ci:
-	$(MAKE) --no-print-directory -j 3 --output-sync=target function-slice function-cache ci-slice \
+	$(MAKE) --no-print-directory -j 4 --output-sync=target function-slice function-cache function-eco1 ci-slice \
 	  THREADS=$(CI_THREADS) SLICE_THREADS=$(CI_THREADS) CACHE_THREADS=$(CI_THREADS)
 
-ci-slice: four-state ci-flow early ci-floorplan-check
+ci-slice: four-state four-state-eco1 ci-flow early ci-floorplan-check
 
 function: function-slice function-cache
 
@@ -55,14 +55,38 @@ include model/model.mk
 include mk/checks.mk
 
 # SIGN-OFF
-# Every level is judged even when an earlier one fails, and the target fails
-# if any of them did.
-signoff: slice-final slice-views cache-final cache-views
-	status=0; \
-	signoff run signoff/pdc_slice.toml -j $(THREADS) || status=1; \
-	signoff run signoff/pdc_cache.toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory checks checks-fail-tests floorplan-check || status=1; \
-	exit $$status
+# The release levels are built one after the other, as in every release
+# before. The ECO stage and the sign-off runs then go side by side, and the
+# project's checks follow the runs whose reports they read. Every
+# configuration is judged even when another fails, and the target fails if
+# any run or check did.
+SIGNOFF_FAILED := build/signoff_failed.txt
+
+.PHONY: signoff signoff-judge signoff-slice signoff-cache signoff-eco1 signoff-checks signoff-checks-eco1
+
+signoff:
+	rm -f $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory slice-final slice-views cache-final cache-views eco1-synth
+	$(MAKE) --no-print-directory -j 4 signoff-judge
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+
+signoff-judge: signoff-checks signoff-checks-eco1
+
+signoff-slice:
+	signoff run signoff/pdc_slice.toml -j $(THREADS) || echo pdc_slice >> $(SIGNOFF_FAILED)
+
+signoff-cache:
+	signoff run signoff/pdc_cache.toml -j $(THREADS) || echo pdc_cache >> $(SIGNOFF_FAILED)
+
+signoff-eco1:
+	$(MAKE) --no-print-directory eco1-final eco1-views || echo eco1-stage >> $(SIGNOFF_FAILED)
+	signoff run signoff/pdc_cache_eco1.toml -j $(THREADS) || echo pdc_cache_eco1 >> $(SIGNOFF_FAILED)
+
+signoff-checks: signoff-slice signoff-cache
+	$(MAKE) --no-print-directory checks checks-fail-tests floorplan-check || echo checks >> $(SIGNOFF_FAILED)
+
+signoff-checks-eco1: signoff-slice signoff-eco1
+	$(MAKE) --no-print-directory checks-eco1 four-state-eco1 four-state-eco1-netlist || echo checks-eco1 >> $(SIGNOFF_FAILED)
 
 clean:
 	rm -rf build/*

@@ -66,7 +66,7 @@ top's sign-off feeds its drop analysis there.
 
 The static drop budget of 3% per rail is shared out as 2.0% at the top and
 1.0% inside the slice. The slice's own run reads 0.27% on VDD and 0.28% on
-VSS (the slice's sign-off in release 1.1). The top's figure is in the README's table. The
+VSS (the slice's sign-off in release 1.2). The top's figure is in the README's table. The
 chip's own grid and bumps come on top of this.
 
 Clocks

@@ -494,12 +494,12 @@ entry holds, valid or not, and the slice compares all 16 bits of the ID.
      - Served as a live context. A local read takes the entry of a queued
        or running create with the same index instead of the macro's.
    * - ID that no context holds, or one issued before a core reset
-     - ``STALE``. In a four-state simulation an ID whose index has not been
-       created since power-up is the exception. The initialization sweep
-       clears the valid bit of each map entry and advances its generation
-       but keeps its other fields, so after power-up the entry's slice,
-       set and way stay unknown. Such a request then gets no response and
-       leaves the slice credits unknown.
+     - ``STALE``, also for an index that was never created, since the
+       initialization sweep sets every map entry's slice, set and way to
+       zero. Release 1.2's top kept them through the sweep, so there such a
+       request was steered by the macros' power-up contents, and in a
+       four-state simulation it got no response and left the slice credits
+       unknown. The top of ECO 1 answers it.
 
 A reclaim ends when the ID's bit is set in the free bitmap, which RECLAIMED
 counts, and the slice frees the way a few cycles before that. With no

@@ -68,14 +68,29 @@ After ``rst_n`` is released, the core initializes:
   one word a cycle;
 - the top writes all 64 rows of the free bitmap to ones;
 - the top reads every reverse-map word and writes it back to both copies
-  with both entries invalid and their generations advanced by one, two
-  cycles a word, about 4,100 cycles in all.
+  with both entries invalid, their generations advanced by one and their
+  slice, set and way set to zero, two cycles a word, about 4,100 cycles in
+  all.
 
 ``req_rx_ready`` and ``req_tx_ready`` stay low from reset until the map
 sweep and the bitmap fill are done. The ready logic does not wait for the
 slices' 256-cycle tag clear, and a slice drops lane words that reach it
 while it clears. This is safe only because the map sweep takes far longer. Context macros are not cleared, because a context word is only read
 behind a non-free way slot.
+
+The sweep sets the location of every entry because steering reads it for
+any local request, created or not. A request whose index was never
+created (or not since the last core reset) is sent to way 0 of set 0 in
+slice 0. That slice answers ``STALE`` at the usual 16 cycles, because its
+tag sweep has freed the way, or because a context created there since holds
+an ID with another index. Steering reads no other field of a map entry, so
+nothing that decides where a request goes or what it is told depends on the
+macros' power-up contents. The generation still starts from those contents,
+which only the free-ID refill and the match of a clear read, and any
+starting value serves both.
+Release 1.2's top kept the old location through the sweep. It is
+superseded by the top of ECO 1, which makes this change on its routed
+database.
 
 A reset of the core alone forgets every context. Because the reverse-map
 generations advance, a local PDC ID issued before the reset answers
@@ -333,7 +348,7 @@ to ``revmap0`` when both or neither have one.
      - none; the entry's generation becomes the ID's
    * - initialize
      - reset
-     - valid cleared, generation advanced
+     - valid cleared, generation advanced, slice, set and way zero
 
 A create's response reaches the top at edge 15, and the transport engine
 may send a local request with the new ID from edge 16, before the create's

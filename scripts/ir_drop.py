@@ -10,8 +10,11 @@ SHARES = {"pdc_slice": 1.0, "pdc_cache": 2.0}
 TOTAL_LIMIT = 3.0
 
 
+# A variant of a level, such as an ECO'd top, is named in LEVEL_NAME and its
+# report in LEVEL_REPORT.
 def newest_report(level):
-    candidates = [os.environ.get(f"{level.upper()}_REPORT", ""), f"build/signoff/{level}/report.json"]
+    name = os.environ.get(f"{level.upper()}_NAME", level)
+    candidates = [os.environ.get(f"{level.upper()}_REPORT", ""), f"build/signoff/{name}/report.json"]
     candidates += glob.glob("build/scratch/*/signoff/report.json")
     found = []
     for path in candidates:
@@ -19,7 +22,7 @@ def newest_report(level):
             continue
         with open(path) as handle:
             report = json.load(handle)
-        if report.get("name") == level and "ir_drop_pct" in report.get("figures", {}):
+        if report.get("name") == name and "ir_drop_pct" in report.get("figures", {}):
             found.append((os.path.getmtime(path), path, report["figures"]["ir_drop_pct"]))
     return max(found) if found else None
 
