@@ -51,6 +51,7 @@ ci-floorplan-check: slice-place
 include mk/pdc_slice.mk
 include mk/pdc_cache.mk
 include mk/eco1.mk
+include mk/pdc_cache_eco1.mk
 include model/model.mk
 include mk/checks.mk
 

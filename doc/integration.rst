@@ -291,54 +291,72 @@ Points for the test program:
 Hand-off views
 --------------
 
+The hand-off top is the top of ECO 1. It is release 1.2's routed top with
+24 gates and one buffer added in free sites beside the reverse-map
+macros, so that the reverse map's initialization sweep writes every
+entry's slice, set and way as zero (the specification's "Clocks, modes
+and resets"). No cell of the release top moved or changed size, and the pins,
+pin order, outline, placement and clock tree equal release 1.2's, as the
+ECO's sign-off checks. Nothing changed at the pins, so the LEF, the port
+budgets and this note's tables hold for both tops. The slice is release
+1.2's.
+
 ``make slice-final slice-views cache-final cache-views`` builds the views
-of both levels into the build folder, and ``make signoff`` builds them from
-a clean checkout before it runs sign-off. Plain ``make`` runs the CI steps
-only. The Liberty corners are SS (``slow``), TT (``typical``) and FF
-(``fast``), each written in a session of its own. The supply pins are
-POWER and GROUND pins in the LEF, but plain inputs in the Liberty views,
-and the netlists hold no supply ports. The SDC of each mode is kept in
-``constraints/``, and the views step writes the functional one at SS as the
-tool reads it back, without the driving cells.
+of release 1.2 into the build folder, ``make eco1-final eco1-views`` then
+those of the ECO'd top from release 1.2's final database, and ``make
+signoff`` builds all of them from a clean checkout before it runs sign-off.
+Plain ``make`` runs the CI steps only. The Liberty corners are SS
+(``slow``), TT (``typical``) and FF (``fast``), each written in a session
+of its own. The supply pins are POWER and GROUND pins in the LEF, but
+plain inputs in the Liberty views, and the netlists hold no supply ports.
+The SDC of each mode is kept in ``constraints/``, and the views step
+writes the functional one at SS as the tool reads it back, without the
+driving cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 36 36
+   :widths: 14 18 34 34
 
    * - View
      - Make target
      - ``pdc_slice``
-     - ``pdc_cache``
+     - ``pdc_cache``, ECO 1 (hand-off)
    * - GDS
-     - ``slice-final``, ``cache-final``
+     - ``slice-final``, ``eco1-final``
      - ``build/pdc_slice/final.gds``
-     - ``build/pdc_cache/final.gds``, slices merged
+     - ``build/pdc_cache_eco1/final.gds``, slices merged
    * - LEF
-     - ``slice-views``, ``cache-views``
+     - ``slice-views``, ``eco1-views``
      - ``build/pdc_slice/abstract/pdc_slice.lef``
-     - ``build/pdc_cache/handoff/pdc_cache.lef``
+     - ``build/pdc_cache_eco1/handoff/pdc_cache.lef``
    * - Liberty
-     - ``slice-views``, ``cache-views``
+     - ``slice-views``, ``eco1-views``
      - ``build/pdc_slice/abstract/pdc_slice.CORNER.lib``
-     - ``build/pdc_cache/handoff/pdc_cache.CORNER.lib``
+     - ``build/pdc_cache_eco1/handoff/pdc_cache.CORNER.lib``
    * - Netlist
-     - ``slice-views``, ``cache-views``
+     - ``slice-views``, ``eco1-views``
      - ``build/pdc_slice/handoff/pdc_slice.v``
-     - ``build/pdc_cache/handoff/pdc_cache.v``
+     - ``build/pdc_cache_eco1/handoff/pdc_cache.v``
    * - SPEF
-     - ``slice-views``, ``cache-views``
+     - ``slice-views``, ``eco1-views``
      - ``build/pdc_slice/handoff/pdc_slice.CORNER.spef``
-     - ``build/pdc_cache/handoff/pdc_cache.CORNER.spef``
+     - ``build/pdc_cache_eco1/handoff/pdc_cache.CORNER.spef``
    * - SDC, functional
-     - ``slice-views``, ``cache-views``
+     - ``slice-views``, ``eco1-views``
      - ``constraints/pdc_slice.func.sdc``, and as written
        ``build/pdc_slice/handoff/pdc_slice.sdc``
      - ``constraints/pdc_cache.func.sdc``, and as written
-       ``build/pdc_cache/handoff/pdc_cache.sdc``
+       ``build/pdc_cache_eco1/handoff/pdc_cache.sdc``
    * - SDC, scan shift
      - none (source file)
      - ``constraints/pdc_slice.shift.sdc``
      - ``constraints/pdc_cache.shift.sdc``
+
+Release 1.2's top keeps its views under ``build/pdc_cache/`` (``make
+cache-final cache-views``), in the same files. It is the ECO's starting
+point and is not for hand-off, because a local request that names an
+index never created since power-up is steered there by the reverse-map
+macros' power-up contents.
 
 The source SDC files in ``constraints/`` read ``/opt/signoff/sdc.tcl`` to
 find the port reference register. The SDC written by the views step names

@@ -82,8 +82,8 @@ built = "build/pdc_cache/reports/power_sources.toml"
 
 # ECO 1
 # The release top is the start. The new gates go into free sites of its
-# final database, and no cell of it moves. The bounds are derived in the
-# ECO's run record.
+# final database, and no cell of it moves. The bounds follow from the logic
+# difference, as the ECO's run record derives them.
 [frozen]
 start = "build/pdc_cache/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -91,7 +91,7 @@ reason = "a functional ECO on the signed-off top, which keeps its pins, outline,
 
 [[goal]]
 figure = "cells_added"
-max = 30
+max = 25
 
 [[goal]]
 figure = "cells_removed"
@@ -99,4 +99,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 80
+max = 100

@@ -12,7 +12,11 @@ row. Every slice answers at the same latency of 16 cycles.
 Both levels are signed off. Release 1.2 (commit b993dd5), built by one
 `make signoff` from a clean checkout, ends in SIGNOFF PASS at `pdc_slice`
 and at `pdc_cache`, and flat timing and every own target pass
-(runs/release_1_2.rst). The figures below come from that run, except the
+(runs/release_1_2.rst). ECO 1 changes the signed-off top by a scripted
+functional ECO on its routed database, so that the reverse map's
+initialization sweep also clears every entry's slice, set and way. Its
+top is the hand-off (section ECO 1). Release 1.3, one clean run of
+release 1.2 with the ECO applied, has not been run yet. The figures below come from that run, except the
 function figures (bench, mutants and coverage), which come from the
 `--record` runs of commit d795210 on the same build. That commit only adds
 a testbench check, and the figures did not move.
@@ -65,6 +69,7 @@ are in runs/slice_slew_eco.rst and runs/top_fanout_and_branches.rst.
 | `model/` | Murphi models of the message protocol and the slice pipeline |
 | `constraints/` | SDC of each level in the `func` and `shift` modes |
 | `flow/` | synthesis settings (OpenROAD-flow-scripts) and our own OpenROAD Tcl for every later stage |
+| `eco/` | patches of ECO 1 (RTL and four-state testbench), which make applies to a copy under build/ |
 | `mk/`, `Makefile` | make targets by level and stage |
 | `signoff/` | sign-off configuration of each level and the specification's limits |
 | `scripts/`, `tests/` | the project's own checks and the tests that show them failing |
@@ -85,10 +90,11 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs three lanes side by side, each on half of `THREADS`: `signoff run
+It runs four lanes side by side, each on half of `THREADS`: `signoff run
 --only lock,design,bench,mutants,coverage` at the slice, the same at the
-top, and the slice's flow through global placement with its constraint
-checks, the four-state simulation, `signoff run --early` on the placed
+top and for ECO 1 on the patched copy, and the slice's flow through global
+placement with its constraint checks, the four-state simulation (also the
+ECO's case on the patched copy and its fail test), `signoff run --early` on the placed
 slice and on the top's synthesized netlist (against the placed slice's
 views), and the floorplan check of the slice. `make signoff` runs the
 floorplan check on both levels. Other targets:
@@ -104,8 +110,12 @@ floorplan check on both levels. Other targets:
 | `make slice-placed-views` | LEF and Liberty of the placed slice, for CI's early check of the top |
 | `make bus-layers` | the routed layer of every bus stretch and the pin table, written to doc/bus_layers.rst |
 | `make cache-power-sources` | copies the bump feed points that the top's grid stage writes to signoff/pdc_cache.power.toml |
+| `make eco1-source`, `make eco1-synth` | the patched copy of the RTL and testbenches under build/eco1/source, and its synthesis (the ECO's `files.synth`) |
+| `make eco1-final`, `make eco1-views` | the ECO stage on release 1.2's final top, its GDS with the slices merged, and its hand-off views |
+| `make four-state-eco1`, `make four-state-eco1-netlist` | the patched four-state testbench on the patched RTL and its fail test on the released RTL, and the same testbench on the ECO'd top's routed netlist |
+| `make checks-eco1` | `make checks` on the ECO'd top |
 | `make model` | both Murphi models, outside CI |
-| `make signoff` | every level from a clean checkout to GDS with its views, then `signoff` and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS with its views, ECO 1 included, then `signoff` on the slice, the release top and the ECO'd top, and the project's own checks on both tops |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not
 committed. The slice's ECO rounds need about 14 GB each.
