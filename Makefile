@@ -56,18 +56,18 @@ include model/model.mk
 include mk/checks.mk
 
 # SIGN-OFF
-# The release levels are built one after the other, as in every release
-# before. The ECO stage and the sign-off runs then go side by side, and the
-# project's checks follow the runs whose reports they read. Every
-# configuration is judged even when another fails, and the target fails if
-# any run or check did.
+# Every database and view is built first, one stage after the other, the
+# release levels as in every release before and then the ECO. The three
+# sign-off runs then go side by side, and the project's checks follow the
+# runs whose reports they read. Every configuration is judged even when
+# another fails, and the target fails if any run or check did.
 SIGNOFF_FAILED := build/signoff_failed.txt
 
 .PHONY: signoff signoff-judge signoff-slice signoff-cache signoff-eco1 signoff-checks signoff-checks-eco1
 
 signoff:
 	rm -f $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory slice-final slice-views cache-final cache-views eco1-synth
+	$(MAKE) --no-print-directory slice-final slice-views cache-final cache-views eco1-synth eco1-final eco1-views
 	$(MAKE) --no-print-directory -j 4 signoff-judge
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 
@@ -80,7 +80,6 @@ signoff-cache:
 	signoff run signoff/pdc_cache.toml -j $(THREADS) || echo pdc_cache >> $(SIGNOFF_FAILED)
 
 signoff-eco1:
-	$(MAKE) --no-print-directory eco1-final eco1-views || echo eco1-stage >> $(SIGNOFF_FAILED)
 	signoff run signoff/pdc_cache_eco1.toml -j $(THREADS) || echo pdc_cache_eco1 >> $(SIGNOFF_FAILED)
 
 signoff-checks: signoff-slice signoff-cache

@@ -12,8 +12,9 @@ Pins
 ----
 
 Every signal pin is on the west edge, on M4, grouped by interface. The table
-is generated from the routed top (``make bus-layers``) of the current
-build (run lane_turns), whose die is 495.94 x 218.97 um.
+is generated from the routed top (``make bus-layers``) of release 1.2
+(run lane_turns), whose die is 495.94 x 218.97 um. ECO 1 leaves every pin
+where it was.
 
 .. include:: bus_layers.rst
    :start-after: Signal pins of the top, by edge and layer.
@@ -80,8 +81,9 @@ return without it.
 
 The clock insertion inside the block is at most 595 ps at SS to every flop
 and SRAM pin, slices included, measured flat from the clock port. The
-current build reaches 576.5 ps at SS, at the read clock pin of
-``u_freemap.u_macro`` (targets check of ``make checks``, run lane_turns). The chip's tree should balance the
+ECO'd top reaches 577.2 ps at SS, at the read clock pin of
+``u_freemap.u_macro`` (targets check of ``make checks-eco1``, runs/eco1.rst),
+and release 1.2's top 576.5 ps there. The chip's tree should balance the
 parser's and transport engine's flops to the port reference register below,
 not to that limit.
 
@@ -236,8 +238,10 @@ Eight chains run from ``scan_in[n]`` through the four slices in order and
 then through the top's flops to ``scan_out[n]``. Chains 0 to 6 hold ``clk`` flops and chain 7 holds
 ``ring_clk`` flops. In the shift mode both clocks run at 10 ns, with
 ``scan_en`` and ``test_mode`` at 1. The lengths below are counted by the
-placement steps of the release 1.1 build at both levels, and each chain
-holds its top flops and four slice segments.
+placement steps of the release 1.2 build at both levels, and the scan
+trace of ``make checks`` reads the same on the release 1.2 and ECO 1 tops,
+which have the same flops. Each chain holds its top flops and four slice
+segments.
 
 .. list-table::
    :header-rows: 1
@@ -247,21 +251,21 @@ holds its top flops and four slice segments.
      - Top flops
      - Flops a slice
      - Length
-   * - 0, 3
-     - ``clk``
-     - 415
-     - 549
-     - 2,611
-   * - 1, 2, 4, 5
+   * - 0, 1, 3, 5
      - ``clk``
      - 416
      - 549
      - 2,612
+   * - 2, 4
+     - ``clk``
+     - 417
+     - 549
+     - 2,613
    * - 6
      - ``clk``
-     - 416
+     - 417
      - 550
-     - 2,616
+     - 2,617
    * - 7
      - ``ring_clk``
      - 129

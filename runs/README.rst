@@ -263,6 +263,15 @@ and FF loaded together, and the routed row uses extracted parasitics.
      - 0 (slice), not recorded (top)
      - 0 (router)
      - 3,541 slice, 2,933 top
+   * - eco1
+     - top, 495.94 x 218.97, release 1.2's final database
+     - functional ECO (24 gates, 1 buffer, 50 nets), routed, ECO sign-off
+     - +17.6
+     - 0
+     - +3.7 (FF)
+     - not run (incremental)
+     - 0 (router)
+     - 2,935
    * - east_holds
      - top, RTL only
      - scratch simulations and a cycle model of slices 0 and 1 under east responses

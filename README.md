@@ -180,6 +180,13 @@ After release 1.1:
   transmit port's. `back_to_back` checks the new bound and the 5-cycle
   response gap (runs/east_holds.rst).
 
+After release 1.2:
+
+- Local requests that name an index never created since power-up. ECO 1
+  clears the location in the reverse-map sweep, and the four-state
+  testbench's new case, which fails on the released RTL, passes on the
+  patched RTL and on the ECO'd top's routed netlist (runs/eco1.rst).
+
 ## Open items
 
 - Mutant survivors: eleven remain (slice 19, 25, 93, 101, 107; top 5, 23,
@@ -202,15 +209,52 @@ After release 1.1:
   commands, which was not measured, and the 253-cycle figure for 16
   queued notices is not derived for slices 0 and 1 under east responses
   (runs/east_holds.rst).
-- Unknown values after power-up: the reverse map's initialization clears
-  each entry's valid bit and keeps its slice, set and way. A local request
-  naming an index that has never been created since power-up steers by
-  those fields. Two-state simulation answers it `STALE`, and we expect the
-  same in silicon, where the fields hold some slice, set and way. A
-  four-state simulation gives no response and unknown slice credits, as
-  the interface description says. The four-state simulation in CI sends
-  no such request.
+- Unknown generations after power-up: the sweep advances each map entry's
+  generation from the macros' power-up contents, because it must advance
+  across a core reset, so in a four-state simulation every ID issued
+  after power-up has an unknown generation. The four-state case of ECO 1
+  presets the generations to known random values. Without the preset it
+  fails on the ECO'd RTL too, at the first reclaim, with unknown slice
+  credits (runs/eco1.rst).
+- ECO 1's equivalence rests on how the resynthesis structures the
+  ingress CRC. The first form of the change left six CRC registers
+  undecided against the release netlist, and the form that the patch
+  uses is proved (runs/eco1.rst).
+- Release 1.3, the clean run of release 1.2 with ECO 1 applied, has not
+  been run. The ECO figures below come from the release 1.2 build.
 
+## ECO 1
+
+ECO 1 clears every reverse-map entry's slice, set and way in the
+initialization sweep, so that a local request naming an index that was
+never created is answered `STALE` at the fixed latency also after
+power-up (specification, "Clocks, modes and resets"). It is a patch of
+the RTL and of the four-state testbench in eco/, applied to a copy under
+build/eco1/source, and a scripted stage on release 1.2's final top
+database that adds 24 AND gates and one buffer in free sites beside the
+reverse-map macros and routes the 50 changed nets. No cell of the release
+top moved, and the pins, outline, placement and clock tree are kept, as
+the configuration's frozen check shows. The ECO'd top is the hand-off
+(integration notes, "Hand-off views"). The figures come from runs on the
+release 1.2 build (runs/eco1.rst).
+
+| Figure | ECO'd top | Release 1.2 top | Run |
+|---|---|---|---|
+| Verdict | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 31 passed | `signoff run signoff/pdc_cache_eco1.toml --record`, `signoff run signoff/pdc_cache.toml`, after the slice's run on the same build (SIGNOFF PASS, 29 passed) |
+| Frozen | ports, pins, pin order, outline, placement and clock tree unchanged | | ECO sign-off |
+| Cells added, removed, resized, moved | 25, 0, 0, 0 (goals at most 25 and 0) | | ECO sign-off |
+| Nets rerouted | 100 (goal at most 100) | | ECO sign-off |
+| Setup at SS, hold at FF | +17.6 ps, +3.7 ps (est.) | +17.7 ps, +3.7 ps (est.) | both top runs |
+| Equivalence | equiv 6 of 6 against the patched RTL's synthesis, rtl passes (8 CRC points rest on random runs, as at the release top) | | ECO sign-off |
+| Flat timing | passes in all four modes at SS and FF, least hold +3.7 ps | the same | `make checks-eco1`, `make checks` |
+| Clock insertion, neighbour skew | 577.2 ps, 9.9 ps | 576.5 ps, 10.2 ps | targets check of both |
+| SLVT share | top 13.2%, flat 9.5% | the same | targets check of both |
+| Static IR drop | 1.45% VDD, 1.60% VSS, sum with the slice 1.88% | the same | ECO sign-off, targets check |
+| Power on the workload | 136.2 mW at TT (est.) | 136.2 mW (est.) | both top runs |
+| Scan shift, n-well trace | every chain intact, 5,303 n-wells tapped | the same | `make checks-eco1`, `make checks` |
+| Mutants, coverage | 27 of 30 and 17 of 20, 99.6% and 98.4% | the same | ECO sign-off |
+| Four-state, never-created indexes | passes on the patched RTL and on the ECO'd netlist, fails on the released RTL | fails | `make four-state-eco1 four-state-eco1-netlist` |
+| CI time | 13.7 min at 8 threads on a clean clone of commit 4ae28a6, beside a slice sign-off run | | `.ci/run` |
 ## Release 1.2
 
 Release 1.2 is commit b993dd5. Its run, `make signoff THREADS=8` on a
