@@ -57,10 +57,12 @@ include mk/checks.mk
 
 # SIGN-OFF
 # Every database and view is built first, one stage after the other, the
-# release levels as in every release before and then the ECO. The three
-# sign-off runs then go side by side, and the project's checks follow the
-# runs whose reports they read. Every configuration is judged even when
-# another fails, and the target fails if any run or check did.
+# release levels as in every release before and then the ECO. The slice is
+# judged next, because both tops' runs read its power and its judged GDS
+# from the slice's own run. The two tops are then judged side by side, and
+# the project's checks follow the runs whose reports they read. Every
+# configuration is judged even when another fails, and the target fails if
+# any run or check did.
 SIGNOFF_FAILED := build/signoff_failed.txt
 
 .PHONY: signoff signoff-judge signoff-slice signoff-cache signoff-eco1 signoff-checks signoff-checks-eco1
@@ -76,10 +78,10 @@ signoff-judge: signoff-checks signoff-checks-eco1
 signoff-slice:
 	signoff run signoff/pdc_slice.toml -j $(THREADS) || echo pdc_slice >> $(SIGNOFF_FAILED)
 
-signoff-cache:
+signoff-cache: signoff-slice
 	signoff run signoff/pdc_cache.toml -j $(THREADS) || echo pdc_cache >> $(SIGNOFF_FAILED)
 
-signoff-eco1:
+signoff-eco1: signoff-slice
 	signoff run signoff/pdc_cache_eco1.toml -j $(THREADS) || echo pdc_cache_eco1 >> $(SIGNOFF_FAILED)
 
 signoff-checks: signoff-slice signoff-cache
