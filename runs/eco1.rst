@@ -139,6 +139,11 @@ its GDS) and counted no slice power (22.5 mW). The runs that count:
    * - ``signoff run signoff/pdc_cache_eco1.toml --record``
      - SIGNOFF PASS, 31 passed
      - 28 min
+   * - ``make signoff THREADS=6`` at commit c996ed8, on the same build
+       with every stage up to date: slice, then both tops side by side
+     - slice SIGNOFF PASS (29 passed), release top SIGNOFF PASS (31
+       passed), ECO SIGNOFF PASS (32 passed, ``record`` included)
+     - 50 min to the last verdict
 
 The ECO's run reads::
 

@@ -57,7 +57,7 @@ are in runs/slice_slew_eco.rst and runs/top_fanout_and_branches.rst.
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 and 17 (27 and 16 by the main bench alone), top 27 and 17 | both sign-off runs (runs/mutant_survivors.rst) |
 | Coverage | 90% of lines and branches | slice 100% and 99.5% (99.1% and 97.4% by the main bench alone), top 99.6% and 98.4% | both sign-off runs |
 | Scan shift | every chain shifts intact | 8 chains at each level pass | `make checks` |
-| CI time | 20 minutes | 13.0 min on a clean clone of commit 81abe7f at 8 threads beside a slice sign-off run (lanes in runs/ci_lanes.rst) | `.ci/run` |
+| CI time | 20 minutes | 14.2 min on a clean clone of commit b6d69e9 at 8 threads beside a slice sign-off run, with the ECO's function lane (lanes in runs/ci_lanes.rst) | `.ci/run` |
 
 ## Layout of the repository
 
@@ -240,7 +240,7 @@ release 1.2 build (runs/eco1.rst).
 
 | Figure | ECO'd top | Release 1.2 top | Run |
 |---|---|---|---|
-| Verdict | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 31 passed | `signoff run signoff/pdc_cache_eco1.toml --record`, `signoff run signoff/pdc_cache.toml`, after the slice's run on the same build (SIGNOFF PASS, 29 passed) |
+| Verdict | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 31 passed | the sign-off runs of `make signoff` at commit c996ed8 on the release 1.2 build, after the slice's (SIGNOFF PASS, 29 passed) |
 | Frozen | ports, pins, pin order, outline, placement and clock tree unchanged | | ECO sign-off |
 | Cells added, removed, resized, moved | 25, 0, 0, 0 (goals at most 25 and 0) | | ECO sign-off |
 | Nets rerouted | 100 (goal at most 100) | | ECO sign-off |
@@ -254,7 +254,8 @@ release 1.2 build (runs/eco1.rst).
 | Scan shift, n-well trace | every chain intact, 5,303 n-wells tapped | the same | `make checks-eco1`, `make checks` |
 | Mutants, coverage | 27 of 30 and 17 of 20, 99.6% and 98.4% | the same | ECO sign-off |
 | Four-state, never-created indexes | passes on the patched RTL and on the ECO'd netlist, fails on the released RTL | fails | `make four-state-eco1 four-state-eco1-netlist` |
-| CI time | 13.7 min at 8 threads on a clean clone of commit 4ae28a6, beside a slice sign-off run | | `.ci/run` |
+| CI time | 13.7 min at 8 threads on a clean clone of commit 4ae28a6 and 14.2 min on commit b6d69e9, each beside a slice sign-off run | | `.ci/run` |
+
 ## Release 1.2
 
 Release 1.2 is commit b993dd5. Its run, `make signoff THREADS=8` on a
