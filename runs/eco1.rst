@@ -143,7 +143,7 @@ its GDS) and counted no slice power (22.5 mW). The runs that count:
        with every stage up to date: slice, then both tops side by side
      - slice SIGNOFF PASS (29 passed), release top SIGNOFF PASS (31
        passed), ECO SIGNOFF PASS (32 passed, ``record`` included)
-     - 50 min to the last verdict
+     - 50 min to the last verdict, 78 min with the checks, exit status 0
 
 The ECO's run reads::
 
@@ -178,8 +178,9 @@ registers of both ingress units, as at the release top. Setup at SS reads
 both. IR drop (1.45% VDD, 1.60% VSS), power (136.2 mW at TT), mutants
 (27 of 30, 17 of 20) and coverage (99.6%, 98.4%) equal the release top's.
 
-The project's checks on the ECO'd top (``make checks-eco1``, run piece by
-piece) pass: scan shift through all eight chains, flat timing in the
+The project's checks on the ECO'd top pass, run piece by piece and then
+as ``make checks-eco1`` within that ``make signoff``, beside ``make
+checks``, the fail tests and the floorplan check of the release top: scan shift through all eight chains, flat timing in the
 func, shift, capture and atspeed modes at SS and FF (least hold +3.7 ps,
 ports to top, as at the release top), clock insertion 577.2 ps against
 576.5 ps, neighbour skew at most 9.9 ps, SLVT 13.2% at the top and 9.5%

@@ -240,7 +240,7 @@ release 1.2 build (runs/eco1.rst).
 
 | Figure | ECO'd top | Release 1.2 top | Run |
 |---|---|---|---|
-| Verdict | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 31 passed | the sign-off runs of `make signoff` at commit c996ed8 on the release 1.2 build, after the slice's (SIGNOFF PASS, 29 passed) |
+| Verdict | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 31 passed | `make signoff THREADS=6` at commit c996ed8 on the release 1.2 build with every stage up to date (exit 0 in 78 min), after the slice's run (SIGNOFF PASS, 29 passed) |
 | Frozen | ports, pins, pin order, outline, placement and clock tree unchanged | | ECO sign-off |
 | Cells added, removed, resized, moved | 25, 0, 0, 0 (goals at most 25 and 0) | | ECO sign-off |
 | Nets rerouted | 100 (goal at most 100) | | ECO sign-off |
