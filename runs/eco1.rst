@@ -79,6 +79,11 @@ router also rerouted neighbouring nets, clock nets among them. In the
 slow Liberty view the ``clk`` pin's capacitance went from 3.284 to
 3.296 fF, and the clock arrivals at the slices moved by at most 0.2 ps.
 
+The merged GDS of the ECO'd top, drawn as the README's picture of the
+release top (``flow/scripts/gds_picture.py``), is runs/top_layout_eco1.png.
+At this scale it shows no difference from the release top, since the 25
+new cells sit in a 1 x 12 um strip west of ``u_revmap0``.
+
 Timing
 ------
 
