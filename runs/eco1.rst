@@ -51,12 +51,14 @@ by query:
        joins the old driver to the gate (48), plus the QN net, which gains
        the buffer, and the buffer's net to the gates
    * - nets rerouted
-     - at most 100
-     - the 50 above, and the detailed router may rip up one neighbour for
-       each of them where it clears spacing around the new pins
+     - at most 50
+     - the 50 above and no other. They are routed in a session of their
+       own in which every other net is special, its wires fixed shapes, so
+       the router cannot rip up a neighbour, and only their wires are
+       copied back. The margin is therefore zero.
 
 These bounds are the ECO configuration's goals: ``cells_added`` at most
-25, ``cells_removed`` 0 and ``nets_rerouted`` at most 100.
+25, ``cells_removed`` 0 and ``nets_rerouted`` at most 50.
 
 Placement and routing
 ---------------------

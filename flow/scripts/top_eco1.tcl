@@ -210,7 +210,7 @@ foreach net [$block getNets] {
 
 # FILL
 # The release top was routed without fill. All of it is taken out for the
-# legalizer and the router, and what the new cells do not cover goes back
+# legalizer, and what the new cells do not cover goes back
 # afterwards with its own name, master and place.
 set fill {}
 foreach inst [$block getInsts] {
@@ -220,11 +220,6 @@ foreach inst [$block getInsts] {
   }
 }
 remove_fillers
-
-# ROUTING SETUP
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
 
 # GATES
 # The INIT register's QN gets one new buffer, which alone drives the 24
@@ -283,27 +278,6 @@ foreach cell $new_cells {
 }
 close $placed
 
-# ROUTES OF THE CHANGED NETS
-set changed {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    lappend changed $name
-  }
-}
-set listing [open $reports/eco1_changed_nets.txt w]
-puts $listing [join [lsort $changed] \n]
-close $listing
-utl::report "ECO 1: [llength $changed] nets to route"
-global_route -end_incremental -congestion_report_file $reports/eco1_congestion.rpt
-detailed_route -output_drc $reports/eco1_drc.rpt -verbose 1
-check_antennas -report_file $reports/eco1_antenna.rpt
-
 # FILL BACK
 set boxes [lmap cell $new_cells {
   set box [$cell getBBox]
@@ -351,6 +325,41 @@ filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
+
+# ROUTES OF THE CHANGED NETS
+set changed {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend changed $name
+  }
+}
+set listing [open $reports/eco1_changed_nets.txt w]
+puts $listing [join [lsort $changed] \n]
+close $listing
+utl::report "ECO 1: [llength $changed] nets to route"
+
+# Every other wire of the release top is kept as it is. The changed nets are
+# routed in a session of their own, in which all other nets are fixed, and
+# their wires are copied back.
+write_def $build_dir/eco1_placed.def
+set ::env(ECO1_ROUTE_LEFS) [join [list $platform_dir/lef/asap7_tech_1x_201209.lef \
+  {*}[lmap vt {R L SL} {string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef}] \
+  $platform_dir/lef/fakeram7_2048x39.lef $platform_dir/lef/fakeregfile_64x64.lef \
+  $slice_views/pdc_slice.lef]]
+set ::env(ECO1_ROUTE_DEF) $build_dir/eco1_placed.def
+set ::env(ECO1_ROUTE_NETS) $reports/eco1_changed_nets.txt
+set ::env(ECO1_ROUTE_WIRES) $build_dir/eco1_wires.txt
+set ::env(ECO1_ROUTE_REPORTS) $reports
+exec openroad -python -no_init -threads [ord::thread_count] \
+  [file join [file dirname [info script]] top_eco1_route.py] >@ stdout 2>@ stderr
+source [file join [file dirname [info script]] wire_list.tcl]
+utl::report "ECO 1: [read_wire_list $build_dir/eco1_wires.txt] nets routed"
 
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
