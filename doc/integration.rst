@@ -77,7 +77,7 @@ The block needs ``clk`` (1176 ps) and ``ring_clk`` (10 ns). They are
 asynchronous to each other and need no phase relation. Both must run while
 a reset is low. ``clk`` must also run whenever the ring is used, because
 every ring access ends with a handshake into the ``clk`` domain and does not
-return without it.
+return without it. At other times either clock may stop.
 
 The clock insertion inside the block is at most 595 ps at SS to every flop
 and SRAM pin, slices included, measured flat from the clock port. The
@@ -282,6 +282,9 @@ Points for the test program:
   synchronizers, so the tester drives ``rst_n`` and ``ring_rst_n`` directly
   and must hold them high while shifting.
 - Synchronizer flops are not in any chain.
+- From the shift mode until the core and ring resets that follow, the
+  functional outputs are undefined, and the request ports and the ring must
+  be left idle.
 - The scan flop (``SDFHx1``) has only an inverted output, so a chain of odd
   length inverts its data. Chains 0, 3 and 7 invert, and the others do
   not.

@@ -154,7 +154,7 @@ Both request ports use the same handshake:
   ready are both high.
 - Ready is driven from a flop and does not depend on valid in the same cycle.
 - The cache samples the data only at an accepting edge, so the master can
-  hold or change its word while ready is low.
+  hold or change its word, or drop valid, while ready is low.
 - Ready is low during reset and initialization, and whenever the port's
   skid register is full because its oldest request waits for a slice
   credit, a reverse-map cycle, a local ID or room in the reclaim queue.
@@ -189,6 +189,8 @@ accepted in slices 2 and 3, and at most 85 in slices 0 and 1, whose own
 responses can wait for a free lane behind responses from the east. A
 free-way command for the same slice can delay a transmit request further.
 The specification's "Steering and credits" section gives these bounds.
+Waits for a map cycle, a local ID or room in the reclaim queue have no
+stated bound.
 
 The testbench keeps slice 0 and then slice 1 full from the transmit port
 while the receive port sends to the two slices east of it, and fails if a
@@ -227,8 +229,8 @@ before the next packet can reach the node.
      - Readies and response valids stay low. The ring keeps working and
        every node answers status 2.
    * - ``rst_n`` rises
-     - The core initializes as the specification describes, and both
-       readies then rise. STATUS bit 0 reads 1 from then on. A request
+     - The core initializes as the specification describes, STATUS bit 0
+       is set (see "Registers"), and both readies then rise. A request
        accepted in the first cycle that ready is high is served as usual.
        Every context has been forgotten and every counter reads 0.
    * - ``ring_rst_n`` falls
@@ -320,7 +322,8 @@ Top, node 0:
      - STATUS
      - RO
      - 0
-     - bit 0 is set once initialization is done, other bits read 0
+     - bit 0 is set once initialization is done, one ``clk`` cycle
+       before the readies rise. Other bits read 0
    * - 0x02
      - BOUND_IDS
      - RO
@@ -332,8 +335,9 @@ Top, node 0:
      - FREE_QUEUE
      - RO
      - 0
-     - free-ID queue level, 0 to 8. The queue starts to fill as soon as
-       initialization ends, so it can read above 0 before any request
+     - free-ID queue level, 0 to 8. The queue fills once initialization
+       ends. It reads 8 when nothing is in flight, or the number of
+       unbound IDs if that is fewer
    * - 0x04
      - RX_ACCEPTED
      - RW
@@ -396,9 +400,10 @@ Slice k, node 1+k:
      - RW
      - 0
      - largest queue occupancy (0 to 16) since the register was last
-       written, so writing 0 restarts the measurement. A request that
-       issues straight from its station is never stored and does not
-       count
+       written, so writing 0 restarts the measurement. A request counts
+       from the edge after its station captured it until its issue. A
+       request that issues straight from its station is never stored and
+       does not count
    * - 0x06
      - HOLD_CYCLES
      - RW
@@ -412,13 +417,14 @@ equals the number of live contexts, closing ones included.
 Where requests meet
 -------------------
 
-The requests of one port take effect in acceptance order. Between the two
-ports the order is free, because either port can wait for a map read, a
-credit or an ID while the other goes on. For any one context, and for any one set, the effect is that
-of some serial order that keeps each port's own order. Reclaim's free-way
-commands join that order like requests of a third port. The tables below
-give the outcome for each place where requests can meet. Where a row says
-the order is free, the verifier must accept the outcome of either order.
+The requests of one port take effect in acceptance order, except as the
+tables below say. Between the two ports the order is free, because either
+port can wait for a map read, a credit or an ID while the other goes on. For
+any one context, and for any one set, the effect is that of some serial
+order that keeps each port's own order. Reclaim's free-way commands join
+that order like requests of a third port. The tables below give the outcome
+for each place where requests can meet. Where a row says the order is free,
+the verifier must accept the outcome of either order.
 
 One context and one set
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -467,7 +473,8 @@ One peer
    * - any key request when an active and a closing way hold the key
      - The active way is used. A close moves it to closing as well.
    * - key request other than a first packet, only closing ways
-     - ``CLOSING``. A close gives no second notice.
+     - ``CLOSING``, from the lowest closing way when several hold the key.
+       A close gives no second notice.
 
 One local ID
 ~~~~~~~~~~~~
@@ -493,6 +500,8 @@ entry holds, valid or not, and the slice compares all 16 bits of the ID.
    * - new ID sent as soon as its ``CREATED`` response is seen
      - Served as a live context. A local read takes the entry of a queued
        or running create with the same index instead of the macro's.
+   * - ID of a create whose ``CREATED`` response has not been seen
+     - ``STALE`` or served, whatever the port order.
    * - ID that no context holds, or one issued before a core reset
      - ``STALE``, also for an index that was never created, since the
        initialization sweep sets every map entry's slice, set and way to
@@ -502,16 +511,15 @@ entry holds, valid or not, and the slice compares all 16 bits of the ID.
        unknown. The top of ECO 1 answers it.
 
 A reclaim ends when the ID's bit is set in the free bitmap, which RECLAIMED
-counts, and the slice frees the way a few cycles before that. With no
-other reclaim under way, the bit is set at most 104 ``clk`` cycles after a
-close by key was accepted in slices 2 and 3, and 165 in slices 0 and 1,
-whatever the two request ports send. It is set 35 cycles after the close
-when both ports are otherwise idle. Map writes of creates queued ahead of
-the clear can add up to 17 cycles, and a close by local ID can also wait for
-its map read. At most 16 notices wait at once, and the last of them has its
-bit set at most 253 cycles after it entered the queue. That last figure
-holds in slices 2 and 3, and in slices 0 and 1 while no slice east of them
-sends a response.
+counts, and the slice frees the way a few cycles before that. With no other
+reclaim under way, the bit is set at most 104 ``clk`` cycles after a close
+by key was accepted in slices 2 and 3, and 165 in slices 0 and 1. With
+creates queued ahead of the clear the figures are 121 and 182. The bit is
+set 35 cycles after the close when both ports are otherwise idle. A close by
+local ID can also wait for its map read. At most 16 notices wait at once,
+and the last of them has its bit set at most 253 cycles after it entered the
+queue. That last figure holds in slices 2 and 3, and in slices 0 and 1 while
+no slice east of them sends a response.
 
 The testbench holds the design to two cases. With the transmit port
 saturated and three closes accepted on consecutive cycles, a create
@@ -559,8 +567,10 @@ Shared resources
    * - ring access racing a core reset
      - Status 2, or status 1 when the access was done before the node saw
        the reset. A write answered with status 2 may or may not have taken
-       effect. An access just after ``rst_n`` rises answers status 2, or
-       status 1 with the access done.
+       effect. At the specified clocks, a packet whose header is accepted
+       at ``ring_in`` up to the first ``ring_clk`` edge after ``rst_n``
+       rises can answer status 2, or status 1 with the access done. One
+       accepted at the second edge or later is not refused.
    * - ring access racing a ring reset
      - The packet is lost, as described under "Reset at the ports".
 

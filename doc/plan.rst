@@ -212,7 +212,8 @@ Response, 96 bits
      - zero
    * - 6
      - ``CLOSING``: the context is closing and nothing changed
-     - the context's, advance 0
+     - the context's (the lowest closing way's when several hold the key),
+       advance 0
    * - 7
      - ``STALE``: the local ID names no live context
      - the request's ID, base and advance zero
@@ -660,6 +661,29 @@ The sustained workload offers each port a request in every cycle over
 uniformly hashed peers: 46% local requests and 46% key requests to
 established contexts, 4% first packets of new peers and 4% closes. The
 accepted requests per cycle over the measured window must be at least 1.5.
+
+Before the window, 384 contexts are created, 192 from each port, and the
+workload then runs for 400 cycles. The window is 4,000 cycles long. Each
+port sends updates and closes only to the contexts that it created, and a
+closed context gets no further requests. A close goes by key or by local ID
+with equal chance. One key update in 20 also carries the first-packet flag.
+Each context has a PSN sequence of its own, which starts at the base of its
+``CREATED`` response and advances by one with every in-order update. An
+update's PSN is drawn from it as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of updates
+     - PSN
+   * - 80%
+     - the next PSN of the sequence
+   * - 10%
+     - 1 to 40 beyond it
+   * - 5%
+     - 1 to 8 below it
+   * - 5%
+     - 64 to 5,000 beyond it
 
 Register ring
 -------------
