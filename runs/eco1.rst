@@ -8,8 +8,9 @@ them as zero, on the routed top of release 1.2 and without a new
 placement or route of the block. The RTL change and the new four-state
 case are patches in eco/, and make applies them to a copy under
 build/eco1/source. The released RTL, flow and databases are unchanged.
-The runs below were made on the release 1.2 build (commit b993dd5's
-databases), with the ECO stage at 8 threads.
+The runs below were made on a build of release 1.2 made from empty on
+commit c02bb70, whose slice and release top give the same sign-off
+figures as release 1.2's. The ECO stage runs at 8 threads.
 
 Logic difference
 ----------------
@@ -64,27 +65,50 @@ Placement and routing
 ---------------------
 
 The stage takes all 480,106 fill cells out, locks every other instance,
-and legalizes the new cells from their drivers' places. They went to x = 35.0
-to 36.1 um and y = 86.9 to 99.4 um, next to their data drivers and about
-3 um west of ``u_revmap0``'s edge (x = 39.0 um), where the ``wd_in`` pins
-are. The fill goes back, with its names, where the new cells leave room
-(480,024 cells, 82 fewer), and 9 new fill cells close the gaps. The 50 changed nets lose their wires and
-are routed by an incremental global route and a detailed route, which
-walks the whole die and ends with no violation::
+and legalizes the new cells from their drivers' places, next to their data
+drivers and about 3 um west of ``u_revmap0``'s edge (x = 39.0 um), where
+the ``wd_in`` pins are.
+
+The 50 changed nets lose their wires and are routed in a session of their
+own (``flow/scripts/top_eco1_route.py``). It reads the placed ECO from its
+DEF and makes every one of the other 23,551 signal nets special, with its
+wires as special wires, so the router sees them only as fixed shapes and
+cannot rip them up. It routes the 50 nets with a global route and at most
+12 iterations of the detailed route, and writes their wires as a list of
+wire opcodes, which the stage encodes into the ECO's database
+(``flow/scripts/wire_list.tcl``). Each net's wire must come out with the
+routing session's length and shape count, and an altered list was seen to
+fail that check. The fill then goes back with its names where the new
+cells leave room (480,024 cells, 82 fewer), and new fill closes the gaps.
+
+In the first routing session the held wires covered every access point of
+the output pin of ``eco1_sweep_4`` at (35.046, 93.150) um, and two shorts
+on M2 were left after 12 iterations::
+
+   srcs: net:map_write_data\[4\] net:u_revmap1.read_data\[13\]
+   bbox = (35.3110, 93.3660) - (35.5230, 93.3840) on Layer M2
+
+The stage then blocks the site of the new cell nearest each marker,
+legalizes the cell again from the row above, and routes once more.
+``eco1_sweep_4`` went to (34.722, 93.150) um, in its own row, and the
+router ended the second session in six iterations with no violation of its
+own count, which leaves out corner spacing against the held wires::
 
    [INFO DRT-0199]   Number of violations = 0.
    [INFO ANT-0002] Found 0 net violations.
 
-The stage took 22.8 minutes with the views, most of it in the detailed
-route. The ECO'd top's LEF equals release 1.2's byte for byte. The
-router also rerouted neighbouring nets, clock nets among them. In the
-slow Liberty view the ``clk`` pin's capacitance went from 3.284 to
-3.296 fF, and the clock arrivals at the slices moved by at most 0.2 ps.
+The new cells lie at x = 34.7 to 36.1 um and y = 86.9 to 99.4 um. The
+stage took 19.5 minutes, and 21.7 with the views. No wire of the release
+top other than the 50 changed nets moved, clock nets included, but six
+new wires break corner spacing to held ones (see "What failed on the
+way"). The ECO'd
+top's LEF equals release 1.2's byte for byte, and the ``clk`` pin of the
+slow Liberty view keeps release 1.2's 3.2843 fF.
 
 The merged GDS of the ECO'd top, drawn as the README's picture of the
 release top (``flow/scripts/gds_picture.py``), is runs/top_layout_eco1.png.
 At this scale it shows no difference from the release top, since the 25
-new cells sit in a 1 x 12 um strip west of ``u_revmap0``.
+new cells sit in a 1.4 x 12.5 um strip west of ``u_revmap0``.
 
 Timing
 ------
@@ -105,19 +129,19 @@ error if setup or hold misses after the change. Nothing missed:
      - +17.4
    * - hold, SS
      - +16.8
-     - +16.7
+     - +16.8
    * - setup, FF
      - +271.8
-     - +271.7
+     - +271.8
    * - hold, FF
      - +4.0
-     - +3.9
+     - +4.0
    * - worst setup through a new gate, SS
      -
      - +488.0
    * - worst hold through a new gate, FF
      -
-     - +28.2
+     - +26.4
 
 The worst setup path through a new gate starts at ``u_map.op_copy_q``
 and ends at ``u_revmap1.u_macro/wd_in[31]`` through ``eco1_sweep_31``.
@@ -125,39 +149,24 @@ and ends at ``u_revmap1.u_macro/wd_in[31]`` through ``eco1_sweep_31``.
 Sign-off
 --------
 
-Before the ECO's runs the slice's GDS and the release top's had been
-streamed again on this build, so we ran the slice's sign-off and the
-release top's again first. A first ``--record`` run of the ECO, made
-before the slice's, failed ``levels`` (no run of the slice had judged
-its GDS) and counted no slice power (22.5 mW). The runs that count:
+The slice's run and the release top's, on the same build, read as release
+1.2's: the slice SIGNOFF PASS with 29 passed and the release top SIGNOFF
+PASS with 31 passed, every figure equal to runs/signoff.csv. The ECO's
+run, ``signoff run signoff/pdc_cache_eco1.toml -j 6``, fails on the corner
+spacing of six new wires and passes everything else::
 
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Verdict
-     - Time
-   * - ``signoff run signoff/pdc_slice.toml``
-     - SIGNOFF PASS, 29 passed
-     - 18 min
-   * - ``signoff run signoff/pdc_cache.toml``
-     - SIGNOFF PASS, 31 passed
-     - 28 min
-   * - ``signoff run signoff/pdc_cache_eco1.toml --record``
-     - SIGNOFF PASS, 31 passed
-     - 28 min
-   * - ``make signoff THREADS=6`` at commit c996ed8, on the same build
-       with every stage up to date: slice, then both tops side by side
-     - slice SIGNOFF PASS (29 passed), release top SIGNOFF PASS (31
-       passed), ECO SIGNOFF PASS (32 passed, ``record`` included)
-     - 50 min to the last verdict, 78 min with the checks, exit status 0
-
-The ECO's run reads::
-
-   PASS  frozen       6 of 6 items passed, 81 s
-   PASS  equiv        6 of 6 items passed, 76 s
+   PASS  frozen       6 of 6 items passed, 91 s
+   PASS  equiv        6 of 6 items passed, 230 s
+   FAIL  routing      5 of 7 items passed, 601 s
+           fail rules/Corner_Spacing/M2: 5 in .../routing/violations.txt: _00461_ and _02939_ at 35.813 94.941 um, ...
+           fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: _02939_ and _06617_ at 35.703 111.876 um
+   FAIL  drc          3 of 5 items passed, 1885 s
+           fail rule/M2.S.6: 5 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (35.81, 94.94) in pdc_cache, ...
+           fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (35.70, 111.88) in pdc_cache
    PASS  goals        7 of 7 items passed, 0 s
-   figures: ... setup_slack_ns=0.017589 hold_slack_ns=0.003686 ...
+   SIGNOFF FAIL pdc_cache_eco1 (not signed off): 30 passed; failed: routing, drc; not applicable: antenna, faults
+
+The four items are listed in signoff/pending.
 
 .. list-table::
    :header-rows: 1
@@ -175,24 +184,21 @@ The ECO's run reads::
      - 0, 0
      -
    * - ``nets_rerouted``
-     - 100
-     - at most 100
+     - 50
+     - at most 50
 
 The removed and restored fill cells count neither as removed nor as added.
-``rtl`` passes with 8 of 11,838 points resting on random runs, the CRC
-registers of both ingress units, as at the release top. Setup at SS reads
-+17.6 ps against +17.7 ps at the release top, and hold at FF +3.7 ps at
-both. IR drop (1.45% VDD, 1.60% VSS), power (136.2 mW at TT), mutants
-(27 of 30, 17 of 20) and coverage (99.6%, 98.4%) equal the release top's.
+Setup at SS reads +17.7 ps and hold at FF +3.7 ps, as at the release top.
+IR drop (1.45% VDD, 1.60% VSS), power (136.2 mW at TT), mutants (27 of
+30, 17 of 20) and coverage (99.6%, 98.4%) equal the release top's.
 
-The project's checks on the ECO'd top pass, run piece by piece and then
-as ``make checks-eco1`` within that ``make signoff``, beside ``make
-checks``, the fail tests and the floorplan check of the release top: scan shift through all eight chains, flat timing in the
-func, shift, capture and atspeed modes at SS and FF (least hold +3.7 ps,
-ports to top, as at the release top), clock insertion 577.2 ps against
-576.5 ps, neighbour skew at most 9.9 ps, SLVT 13.2% at the top and 9.5%
-flat, IR drop 1.88% over both levels, and all 5,303 n-wells of the merged
-GDS tapped.
+The project's checks on the ECO'd top, ``make checks-eco1``, pass: scan
+shift through all eight chains, flat timing in the func, shift, capture
+and atspeed modes at SS and FF (least hold +3.7 ps, ports to top), clock
+insertion 576.5 ps, neighbour skew at most 10.2 ps, SLVT 13.2% at the top
+and 9.5% flat, and all 5,303 n-wells of the merged GDS tapped. Its IR-drop
+target was first run before the ECO's sign-off had written its report and
+failed for want of the figure. It was run again once the report was there.
 
 What failed on the way
 ----------------------
@@ -205,28 +211,43 @@ What failed on the way
      u_ingress_rx.crc_q[0], u_ingress_rx.crc_q[4], u_ingress_rx.crc_q[9],
      u_ingress_tx.crc_q[0], u_ingress_tx.crc_q[4] and 1 more
 
-  The ECO'd top's CRC logic is release 1.2's, and the macro inputs, the
-  only logic that changed, were proved equal (2,486 of 2,486). Raising
-  ``patience`` to 4 did not change the result. Synthesis of the
-  unpatched RTL from the copy's folder equals release 1.2's netlist but
-  for source attributes, so the whole difference comes from the patch,
-  through the flat synthesis. We synthesized three other forms of the same
-  logic: zeroing the bits after the write-data assignment left one
-  register undecided (``u_ingress_tx.crc_q[0]``), and the mask on the
-  retired entries, written with a literal or with ``SWEEP_KEEP``, gave one
-  netlist that equiv proves (6 of 6 items). The patch uses the latter.
+  The macro inputs, the only logic that changed, were proved equal (2,486
+  of 2,486). Raising ``patience`` to 4 did not change the result.
+  Zeroing the bits after the write-data assignment left one register
+  undecided (``u_ingress_tx.crc_q[0]``), and the mask on the retired
+  entries, written with ``SWEEP_KEEP``, gave a netlist that equiv proves.
   This depends on how the resynthesis happens to structure the CRC, so a
   later change of the ECO's RTL may need the same care.
 - A first layout run gave a new cell and a net the same name, and
   sign-off's Verilog reader stopped on the written netlist. The buffer is
   now ``eco1_keep_driver``.
-- The preliminary bound of 80 rerouted nets was a guess, and the first
-  layout run rerouted 100. The bound above is derived from the logic
-  difference.
-- A first run of the stage at 4 threads was stopped after 30 minutes at
-  228 router violations, taken for a fill problem. A rerun with all fill
-  removed showed the same 228, which cleared in three passes. The stage
-  runs at 8 threads.
+- The stage first routed the changed nets in the ECO's own database, with
+  an incremental global route and a detailed route over the whole die.
+  The router ripped up and rerouted 50 other nets, clock nets among them,
+  and the ``clk`` pin of the slow Liberty view went from 3.284 to
+  3.296 fF. Sign-off passed with ``nets_rerouted`` at 100, where the goal
+  had been raised to the measured figure. That is why the stage now routes
+  in a session of its own with every other net held.
+- Holding the other nets as special wires hides corner spacing from the
+  router. Sign-off's routing check finds six corner-spacing markers
+  between new and held wires, five on M2 and one on M3, for example::
+
+     Corner Spacing/M2: _02939_ and _07477_ at 35.664 94.977 um
+
+  There the via enclosure of the INIT flop's output net, ``_02939_``,
+  stands 8 nm in x and 18 nm in y from a held via enclosure's corner,
+  inside the 20 nm corner spacing. Widening every held M2 and M3 shape by
+  2 nm was tried on the flow's ``gcd`` example with one buffer added: it
+  closed the tracks next to every held wire, and the router left four
+  violations on the changed net. A detailed route of the whole ECO'd
+  database, to let the router repair the markers, was stopped after eight
+  minutes, when its first pass was 70% through the die and stood at 112
+  violations. The six markers are open (signoff/pending).
+- The routing session read the patches of the router's wires with the
+  decoder's ``getRect``, which neither the Python nor the Tcl binding can
+  call. The patches are now read from the wire's own entries. The stage's
+  first search for the cell behind a router marker stripped the
+  backslashes from the net names, so it found none.
 
 Four-state simulation
 ---------------------

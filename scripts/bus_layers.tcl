@@ -1,4 +1,4 @@
-set top_path [expr {[info exists env(TOP_DB)] ? $env(TOP_DB) : "build/pdc_cache/final.odb"}]
+set top_path [expr {[info exists env(TOP_DB)] ? $env(TOP_DB) : "build/pdc_cache_eco1/final.odb"}]
 set slice_path [expr {[info exists env(SLICE_DB)] ? $env(SLICE_DB) : "build/pdc_slice/final.odb"}]
 set table_path [expr {[info exists env(BUS_LAYERS)] ? $env(BUS_LAYERS) : "doc/bus_layers.rst"}]
 

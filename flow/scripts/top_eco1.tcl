@@ -270,6 +270,107 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# ROUTES OF THE CHANGED NETS
+set changed {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend changed $name
+  }
+}
+set listing [open $reports/eco1_changed_nets.txt w]
+puts $listing [join [lsort $changed] \n]
+close $listing
+utl::report "ECO 1: [llength $changed] nets to route"
+
+# Every other wire of the release top is kept as it is. The changed nets are
+# routed in a session of their own, in which all other nets are fixed, and
+# their wires are copied back.
+set ::env(ECO1_ROUTE_LEFS) [join [list $platform_dir/lef/asap7_tech_1x_201209.lef \
+  {*}[lmap vt {R L SL} {string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef}] \
+  $platform_dir/lef/fakeram7_2048x39.lef $platform_dir/lef/fakeregfile_64x64.lef \
+  $slice_views/pdc_slice.lef]]
+set ::env(ECO1_ROUTE_DEF) $build_dir/eco1_placed.def
+set ::env(ECO1_ROUTE_NETS) $reports/eco1_changed_nets.txt
+set ::env(ECO1_ROUTE_WIRES) $build_dir/eco1_wires.txt
+set ::env(ECO1_ROUTE_REPORTS) $reports
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set attempt 1
+while {1} {
+  write_def $build_dir/eco1_placed.def
+  file delete $reports/eco1_drc.rpt
+  if {![catch {exec openroad -python -no_init -threads [ord::thread_count] \
+      [file join [file dirname [info script]] top_eco1_route.py] >@ stdout 2>@ stderr}]} {
+    break
+  }
+  if {$attempt == 3 || ![file exists $reports/eco1_drc.rpt] || [file size $reports/eco1_drc.rpt] == 0} {
+    error "ECO 1: the route of the changed nets failed"
+  }
+  file rename -force $reports/eco1_drc.rpt $reports/eco1_drc_$attempt.rpt
+
+  # A held wire can cover every access point of a new cell's pin, and the
+  # router then leaves a short that it cannot clear. The new cell on the
+  # marker's changed net that lies nearest the marker is legalized again
+  # from the row above, with its old site blocked, and the changed nets are
+  # routed again.
+  set report [open $reports/eco1_drc_$attempt.rpt]
+  set markers [regexp -all -inline {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $report]]
+  close $report
+  set moved {}
+  set blockages {}
+  foreach {- sources x1 y1 x2 y2} $markers {
+    set x [ord::microns_to_dbu [expr {($x1 + $x2) / 2}]]
+    set y [ord::microns_to_dbu [expr {($y1 + $y2) / 2}]]
+    set nearest ""
+    foreach source [split [string trim $sources] " "] {
+      set name [string range $source 4 end]
+      if {[string range $source 0 3] ne "net:" || $name ni $changed} continue
+      foreach iterm [[$block findNet $name] getITerms] {
+        set cell [$iterm getInst]
+        if {$cell ni $new_cells} continue
+        set box [$cell getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest $cell
+          set nearest_distance $distance
+        }
+      }
+    }
+    if {$nearest eq ""} {
+      error "ECO 1: a router violation at $x1 $y1 touches no new cell"
+    }
+    if {$nearest ni $moved} {
+      set box [$nearest getBBox]
+      lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      $nearest setLocation [$box xMin] [expr {[$box yMin] + $row_height}]
+      lappend moved $nearest
+    }
+  }
+  utl::report "ECO 1: route attempt $attempt left [expr {[llength $markers] / 6}] violations, moving [lmap cell $moved {$cell getName}]"
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  incr attempt
+}
+source [file join [file dirname [info script]] wire_list.tcl]
+utl::report "ECO 1: [read_wire_list $build_dir/eco1_wires.txt] nets routed"
+
 set placed [open $reports/eco1_new_cells.txt w]
 foreach cell $new_cells {
   lassign [$cell getLocation] x y
@@ -325,41 +426,6 @@ filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
-
-# ROUTES OF THE CHANGED NETS
-set changed {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    lappend changed $name
-  }
-}
-set listing [open $reports/eco1_changed_nets.txt w]
-puts $listing [join [lsort $changed] \n]
-close $listing
-utl::report "ECO 1: [llength $changed] nets to route"
-
-# Every other wire of the release top is kept as it is. The changed nets are
-# routed in a session of their own, in which all other nets are fixed, and
-# their wires are copied back.
-write_def $build_dir/eco1_placed.def
-set ::env(ECO1_ROUTE_LEFS) [join [list $platform_dir/lef/asap7_tech_1x_201209.lef \
-  {*}[lmap vt {R L SL} {string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef}] \
-  $platform_dir/lef/fakeram7_2048x39.lef $platform_dir/lef/fakeregfile_64x64.lef \
-  $slice_views/pdc_slice.lef]]
-set ::env(ECO1_ROUTE_DEF) $build_dir/eco1_placed.def
-set ::env(ECO1_ROUTE_NETS) $reports/eco1_changed_nets.txt
-set ::env(ECO1_ROUTE_WIRES) $build_dir/eco1_wires.txt
-set ::env(ECO1_ROUTE_REPORTS) $reports
-exec openroad -python -no_init -threads [ord::thread_count] \
-  [file join [file dirname [info script]] top_eco1_route.py] >@ stdout 2>@ stderr
-source [file join [file dirname [info script]] wire_list.tcl]
-utl::report "ECO 1: [read_wire_list $build_dir/eco1_wires.txt] nets routed"
 
 write_db $build_dir/final.odb
 write_def $build_dir/final.def

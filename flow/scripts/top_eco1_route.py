@@ -24,6 +24,20 @@ with open(os.environ["ECO1_ROUTE_NETS"]) as listing:
     routed = set(listing.read().split())
 
 # HELD NETS
+# The router keeps side spacing to special wires but checks no corner
+# spacing against them. On M2 and M3 the corner spacing (0.020 um) exceeds
+# the side spacing (0.018 um), so every held metal shape there also gets a
+# copy 2 nm wider on each side.
+widen = {"M2": 2, "M3": 2}
+
+
+def add_widened(special, layer, x_min, y_min, x_max, y_max):
+    margin = widen.get(layer.getName())
+    if margin:
+        odb.dbSBox_create(special, layer, x_min - margin, y_min - margin,
+                          x_max + margin, y_max + margin, "NONE")
+
+
 held = 0
 for net in block.getNets():
     if net.getName() in routed or net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
@@ -42,9 +56,14 @@ for net in block.getNets():
                     x, y = shape.getViaXY()
                     via = shape.getTechVia() or shape.getVia()
                     odb.dbSBox_create(special, via, x, y, "NONE")
+                    for box in via.getBoxes():
+                        add_widened(special, box.getTechLayer(), x + box.xMin(), y + box.yMin(),
+                                    x + box.xMax(), y + box.yMax())
                 else:
                     odb.dbSBox_create(special, shape.getTechLayer(),
                                       shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), "NONE")
+                    add_widened(special, shape.getTechLayer(),
+                                shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
         odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
@@ -57,7 +76,9 @@ print(f"ECO 1 route: {held} nets held, {len(routed)} to route")
 design.evalTclString("set_routing_layers -signal M2-M7 -clock M4-M7")
 design.evalTclString("set_global_routing_layer_adjustment M2-M7 0.25")
 design.evalTclString(f"global_route -congestion_report_file {reports}/eco1_route_congestion.rpt")
-design.evalTclString(f"detailed_route -output_drc {reports}/eco1_drc.rpt -verbose 1")
+# A short that is left after 12 iterations is taken for a pin that the
+# held wires block. The stage then moves that cell and routes again.
+design.evalTclString(f"detailed_route -output_drc {reports}/eco1_drc.rpt -droute_end_iter 12 -verbose 1")
 design.evalTclString(f"check_antennas -report_file {reports}/eco1_antenna.rpt")
 drc = f"{reports}/eco1_drc.rpt"
 if os.path.exists(drc) and os.path.getsize(drc) > 0:
@@ -72,6 +93,11 @@ with open(os.environ["ECO1_ROUTE_WIRES"], "w") as out:
         if wire is None:
             sys.exit(f"ECO 1 route: {name} was not routed")
         out.write(f"net {name}\n")
+        # The decoder cannot return a patch's offsets here, so they are read
+        # from the wire's own entries, where each patch is a rectangle opcode
+        # (14) followed by three operands.
+        patches = [[wire.getData(index + offset) for offset in range(4)]
+                   for index in range(wire.length()) if wire.getOpcode(index) & 0x1F == 14]
         reader = odb.dbWireDecoder()
         reader.begin(wire)
         opcode = reader.next()
@@ -91,7 +117,7 @@ with open(os.environ["ECO1_ROUTE_WIRES"], "w") as out:
             elif opcode == decoder.VIA:
                 out.write(f"via {reader.getJunctionId()} {reader.getVia().getName()}\n")
             elif opcode == decoder.RECT:
-                out.write("rect {} {} {} {}\n".format(*reader.getRect()))
+                out.write("rect {} {} {} {}\n".format(*patches.pop(0)))
             elif opcode == decoder.ITERM:
                 iterm = reader.getITerm()
                 out.write(f"iterm {iterm.getInst().getName()} {iterm.getMTerm().getName()}\n")
@@ -100,4 +126,6 @@ with open(os.environ["ECO1_ROUTE_WIRES"], "w") as out:
             else:
                 sys.exit(f"ECO 1 route: opcode {opcode} on {name} is not handled")
             opcode = reader.next()
+        if patches:
+            sys.exit(f"ECO 1 route: {name} has patches that the decoder did not list")
         out.write(f"end {wire.length()} {wire.count()}\n")

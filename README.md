@@ -15,7 +15,8 @@ and at `pdc_cache`, and flat timing and every own target pass
 (runs/release_1_2.rst). ECO 1 changes the signed-off top by a scripted
 functional ECO on its routed database, so that the reverse map's
 initialization sweep also clears every entry's slice, set and way. Its
-top is the hand-off (section ECO 1). Release 1.3, one clean run of
+top is the hand-off (section ECO 1), and its sign-off is open on six
+corner-spacing markers of its new wires. Release 1.3, one clean run of
 release 1.2 with the ECO applied, has not been run yet. The figures below come from that run, except the
 function figures (bench, mutants and coverage), which come from the
 `--record` runs of commit d795210 on the same build. That commit only adds
@@ -220,8 +221,18 @@ After release 1.2:
   ingress CRC. The first form of the change left six CRC registers
   undecided against the release netlist, and the form that the patch
   uses is proved (runs/eco1.rst).
+- ECO 1's routing: the stage routes the 50 changed nets with every other
+  net held as special wires, which keeps the clock wires and all other
+  wires of the release top (`nets_rerouted` 50 against the bound of 50),
+  but the router checks no corner spacing against special wires. Six new
+  wires stand inside the 20 nm corner spacing of held ones, five on M2 and
+  one on M3, and the ECO's sign-off fails routing and drc on them
+  (signoff/pending, runs/eco1.rst). Neither widening the held shapes nor a
+  detailed route of the whole ECO'd database repaired them.
 - Release 1.3, the clean run of release 1.2 with ECO 1 applied, has not
-  been run. The ECO figures below come from the release 1.2 build.
+  been run. The ECO figures below come from a build of release 1.2 made
+  from empty on commit c02bb70, whose slice and release top give release
+  1.2's sign-off figures.
 
 ## ECO 1
 
@@ -231,28 +242,33 @@ never created is answered `STALE` at the fixed latency also after
 power-up (specification, "Clocks, modes and resets"). It is a patch of
 the RTL and of the four-state testbench in eco/, applied to a copy under
 build/eco1/source, and a scripted stage on release 1.2's final top
-database that adds 24 AND gates and one buffer in free sites beside the
-reverse-map macros and routes the 50 changed nets. No cell of the release
-top moved, and the pins, outline, placement and clock tree are kept, as
-the configuration's frozen check shows. The ECO'd top is the hand-off
-(integration notes, "Hand-off views"). The figures come from runs on the
-release 1.2 build (runs/eco1.rst).
+database. The stage adds 24 AND gates and one buffer in free sites beside
+the reverse-map macros and routes only the 50 changed nets, in a session
+of its own where every other net is held as fixed wires. No cell or wire
+of the release top moved, and the pins, outline, placement and clock tree
+are kept, as the configuration's frozen check shows. Six of the new wires
+break corner spacing to held ones, so the ECO's sign-off is open (Open
+items). The ECO'd top is the hand-off (integration notes, "Hand-off
+views"). The figures come from a build of release 1.2 made from empty on
+commit c02bb70, with the ECO stage of the commit that records them
+(runs/eco1.rst).
 
 | Figure | ECO'd top | Release 1.2 top | Run |
 |---|---|---|---|
-| Verdict | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 31 passed | `make signoff THREADS=6` at commit c996ed8 on the release 1.2 build with every stage up to date (exit 0 in 78 min), after the slice's run (SIGNOFF PASS, 29 passed) |
+| Verdict | SIGNOFF FAIL, 30 passed, failed routing and drc on the six corner-spacing markers, now listed in signoff/pending | SIGNOFF PASS, 31 passed | `signoff run` of each, after the slice's run (SIGNOFF PASS, 29 passed, the figures of release 1.2) |
 | Frozen | ports, pins, pin order, outline, placement and clock tree unchanged | | ECO sign-off |
 | Cells added, removed, resized, moved | 25, 0, 0, 0 (goals at most 25 and 0) | | ECO sign-off |
-| Nets rerouted | 100 (goal at most 100) | | ECO sign-off |
-| Setup at SS, hold at FF | +17.6 ps, +3.7 ps (est.) | +17.7 ps, +3.7 ps (est.) | both top runs |
-| Equivalence | equiv 6 of 6 against the patched RTL's synthesis, rtl passes (8 CRC points rest on random runs, as at the release top) | | ECO sign-off |
-| Flat timing | passes in all four modes at SS and FF, least hold +3.7 ps | the same | `make checks-eco1`, `make checks` |
-| Clock insertion, neighbour skew | 577.2 ps, 9.9 ps | 576.5 ps, 10.2 ps | targets check of both |
-| SLVT share | top 13.2%, flat 9.5% | the same | targets check of both |
-| Static IR drop | 1.45% VDD, 1.60% VSS, sum with the slice 1.88% | the same | ECO sign-off, targets check |
+| Nets rerouted | 50 (bound at most 50, derived from the logic difference before the run) | | ECO sign-off |
+| Corner-spacing markers | 5 on M2, 1 on M3 (routing and drc) | none | ECO sign-off |
+| Setup at SS, hold at FF | +17.7 ps, +3.7 ps (est.) | +17.7 ps, +3.7 ps (est.) | both top runs |
+| Equivalence | equiv 6 of 6 against the patched RTL's synthesis, rtl passes | | ECO sign-off |
+| Flat timing | passes in all four modes at SS and FF, least hold +3.7 ps | | `make checks-eco1` |
+| Clock insertion, neighbour skew | 576.5 ps, 10.2 ps | 576.5 ps, 10.2 ps | targets check of the ECO'd top; release 1.2's record |
+| SLVT share | top 13.2%, flat 9.5% | the same | targets check of the ECO'd top |
+| Static IR drop | 1.45% VDD, 1.60% VSS | the same | ECO sign-off |
 | Power on the workload | 136.2 mW at TT (est.) | 136.2 mW (est.) | both top runs |
-| Scan shift, n-well trace | every chain intact, 5,303 n-wells tapped | the same | `make checks-eco1`, `make checks` |
-| Mutants, coverage | 27 of 30 and 17 of 20, 99.6% and 98.4% | the same | ECO sign-off |
+| Scan shift, n-well trace | every chain intact, 5,303 n-wells tapped | | `make checks-eco1` |
+| Mutants, coverage | 27 of 30 and 17 of 20, 99.6% and 98.4% | the same | both top runs |
 | Four-state, never-created indexes | passes on the patched RTL and on the ECO'd netlist, fails on the released RTL | fails | `make four-state-eco1 four-state-eco1-netlist` |
 | CI time | 13.7 min at 8 threads on a clean clone of commit 4ae28a6 and 14.2 min on commit b6d69e9, each beside a slice sign-off run | | `.ci/run` |
 
