@@ -198,7 +198,8 @@ and atspeed modes at SS and FF (least hold +3.7 ps, ports to top), clock
 insertion 576.5 ps, neighbour skew at most 10.2 ps, SLVT 13.2% at the top
 and 9.5% flat, and all 5,303 n-wells of the merged GDS tapped. Its IR-drop
 target was first run before the ECO's sign-off had written its report and
-failed for want of the figure. It was run again once the report was there.
+failed for want of the figure. Run again once the report was there, it
+passed, with 1.60% at the top and 1.88% over both levels.
 
 What failed on the way
 ----------------------
