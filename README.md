@@ -58,7 +58,7 @@ are in runs/slice_slew_eco.rst and runs/top_fanout_and_branches.rst.
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 and 17 (27 and 16 by the main bench alone), top 27 and 17 | both sign-off runs (runs/mutant_survivors.rst) |
 | Coverage | 90% of lines and branches | slice 100% and 99.5% (99.1% and 97.4% by the main bench alone), top 99.6% and 98.4% | both sign-off runs |
 | Scan shift | every chain shifts intact | 8 chains at each level pass | `make checks` |
-| CI time | 20 minutes | 14.2 min on a clean clone of commit b6d69e9 at 8 threads beside a slice sign-off run, with the ECO's function lane (lanes in runs/ci_lanes.rst) | `.ci/run` |
+| CI time | 20 minutes | 12.6 min on a clean clone of commit 5dd509b at 8 threads with an empty HOME, with the ECO's function lane (lanes in runs/ci_lanes.rst) | `.ci/run` |
 
 ## Layout of the repository
 
@@ -270,7 +270,7 @@ commit c02bb70, with the ECO stage of the commit that records them
 | Scan shift, n-well trace | every chain intact, 5,303 n-wells tapped | | `make checks-eco1` |
 | Mutants, coverage | 27 of 30 and 17 of 20, 99.6% and 98.4% | the same | both top runs |
 | Four-state, never-created indexes | passes on the patched RTL and on the ECO'd netlist, fails on the released RTL | fails | `make four-state-eco1 four-state-eco1-netlist` |
-| CI time | 13.7 min at 8 threads on a clean clone of commit 4ae28a6 and 14.2 min on commit b6d69e9, each beside a slice sign-off run | | `.ci/run` |
+| CI time | 12.6 min at 8 threads on a clean clone of commit 5dd509b | | `.ci/run` |
 
 ## Release 1.2
 
