@@ -41,3 +41,9 @@ bus-layers:
 layout-picture: build/pdc_cache/final.gds flow/scripts/gds_picture.py
 	klayout -zz -rd layout=build/pdc_cache/final.gds -rd picture=runs/top_layout.png \
 	  -rd width=1000 -rd height=440 -r flow/scripts/gds_picture.py
+
+# The same picture of the ECO'd top, runs/top_layout_eco1.png.
+.PHONY: eco1-picture
+eco1-picture: build/pdc_cache_eco1/final.gds flow/scripts/gds_picture.py
+	klayout -zz -rd layout=build/pdc_cache_eco1/final.gds -rd picture=runs/top_layout_eco1.png \
+	  -rd width=1000 -rd height=440 -r flow/scripts/gds_picture.py

@@ -13,7 +13,8 @@ eco1-layout: $(ECO1_LAYOUT)/final.odb
 eco1-final: $(ECO1_LAYOUT)/final.gds
 
 $(ECO1_LAYOUT)/layout.hash: $(CACHE_BUILD)/final.odb $(CACHE_VIEWS) flow/scripts/top_setup.tcl \
-    flow/scripts/top_eco1.tcl flow/scripts/top_eco1_route.py flow/scripts/wire_list.tcl \
+    flow/scripts/top_eco1.tcl flow/scripts/top_eco1_route.py flow/scripts/top_eco1_check.tcl \
+    flow/scripts/wire_list.tcl \
     flow/scripts/top_report.tcl constraints/pdc_cache.func.sdc FORCE
 	$(call cache_stamp,$(filter-out FORCE,$^))
 

@@ -266,12 +266,13 @@ and FF loaded together, and the routed row uses extracted parasitics.
    * - eco1
      - top, 495.94 x 218.97, release 1.2's final database
      - functional ECO (24 gates, 1 buffer, 50 nets routed with every other
-       net held), ECO sign-off
+       net held, each route checked by the router's rule check), ECO
+       sign-off (SIGNOFF PASS)
      - +17.7
      - 0
      - +3.7 (FF)
      - not run (incremental)
-     - 0 (router), 6 corner-spacing markers (sign-off)
+     - 0 (router's rule check and sign-off)
      - 2,935
    * - east_holds
      - top, RTL only

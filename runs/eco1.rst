@@ -78,35 +78,76 @@ cannot rip them up. It routes the 50 nets with a global route and at most
 wire opcodes, which the stage encodes into the ECO's database
 (``flow/scripts/wire_list.tcl``). Each net's wire must come out with the
 routing session's length and shape count, and an altered list was seen to
-fail that check. The fill then goes back with its names where the new
-cells leave room (480,024 cells, 82 fewer), and new fill closes the gaps.
+fail that check.
 
-In the first routing session the held wires covered every access point of
-the output pin of ``eco1_sweep_4`` at (35.046, 93.150) um, and two shorts
-on M2 were left after 12 iterations::
+The router checks side spacing to special wires but no corner spacing, so
+the stage checks each route again with every net regular. It writes the
+database with the new wires and runs the router's own rule check
+(``check_drc``) over the window of the new wires, 1 um wider on each side,
+in a session of its own (``flow/scripts/top_eco1_check.tcl``), and runs
+the same check over the same window of the release top. The release top
+gives 19 markers there, 15 end-of-line keep-out and 4 metal spacing, each
+within one net and none on a changed net, which its full sign-off does not
+report, so only markers that the release top lacks count as the ECO's.
+Each of them must touch a changed net. Its box becomes an obstruction on
+its layer in the next routing session, and the 50 nets are routed again from nothing. A
+route that the router itself leaves with violations moves the new cell
+nearest each of its markers instead: the stage blocks the cell's site,
+legalizes it again from the row above, and routes once more. The stage
+stops after ten routing sessions.
 
-   srcs: net:map_write_data\[4\] net:u_revmap1.read_data\[13\]
-   bbox = (35.3110, 93.3660) - (35.5230, 93.3840) on Layer M2
+The run behind the figures below needed six sessions:
 
-The stage then blocks the site of the new cell nearest each marker,
-legalizes the cell again from the row above, and routes once more.
-``eco1_sweep_4`` went to (34.722, 93.150) um, in its own row, and the
-router ended the second session in six iterations with no violation of its
-own count, which leaves out corner spacing against the held wires::
+.. list-table::
+   :header-rows: 1
 
-   [INFO DRT-0199]   Number of violations = 0.
-   [INFO ANT-0002] Found 0 net violations.
+   * - Session
+     - Result
+     - Then
+   * - 1
+     - two router shorts on M2 between ``map_write_data[4]`` and the held
+       ``u_revmap1.read_data[13]``: the held wires cover every access point
+       of ``eco1_sweep_4``'s output pin at (35.046, 93.150) um
+     - ``eco1_sweep_4`` moved to (34.722, 93.150) um
+   * - 2
+     - router clean; the rule check finds six new corner-spacing markers,
+       five on M2 and one on M3, as many as the ECO's sign-off found on
+       this route without the check, three of them at the places that it
+       gave (for example ``_02939_`` against ``_07477_`` at 35.663,
+       94.968 um, 3 nm by 18 nm against 20 nm)
+     - six obstructions
+   * - 3
+     - two router shorts on M2, beside two of the obstructions
+       (``eco1_sweep_keep`` against ``_07420_``, ``map_write_data[4]``
+       against ``u_revmap1.read_data[13]``)
+     - ``eco1_sweep_15`` and ``eco1_sweep_4`` moved one row up
+   * - 4
+     - router clean; three new corner-spacing markers (two on M3, one on
+       M2)
+     - nine obstructions
+   * - 5
+     - router clean; two new corner-spacing markers (one on M2, one on M3)
+     - eleven obstructions
+   * - 6
+     - router clean; the rule check finds the release top's 19 markers
+       and no new one
+     - wires kept
 
-The new cells lie at x = 34.7 to 36.1 um and y = 86.9 to 99.4 um. The
-stage took 19.5 minutes, and 21.7 with the views. No wire of the release
-top other than the 50 changed nets moved, clock nets included, but six
-new wires break corner spacing to held ones (see "What failed on the
-way"). The ECO'd
+The rule check's reports are ``eco1_check_N.rpt`` and
+``eco1_check_release.rpt``, and the obstructions ``eco1_obstructions.txt``,
+in the stage's reports folder. The fill then goes back with its names
+where the new cells leave room (480,025 cells, 81 fewer), and new fill
+closes the gaps.
+
+The new cells lie at x = 34.7 to 36.1 um and y = 86.9 to 99.4 um
+(``eco1_new_cells.txt``). The stage took 52 minutes at 8 threads, of which
+the six routing sessions took about 6 minutes each. No wire of the release
+top other than the 50 changed nets moved, clock nets included. The ECO'd
 top's LEF equals release 1.2's byte for byte, and the ``clk`` pin of the
 slow Liberty view keeps release 1.2's 3.2843 fF.
 
 The merged GDS of the ECO'd top, drawn as the README's picture of the
-release top (``flow/scripts/gds_picture.py``), is runs/top_layout_eco1.png.
+release top (``make eco1-picture``), is runs/top_layout_eco1.png.
 At this scale it shows no difference from the release top, since the 25
 new cells sit in a 1.4 x 12.5 um strip west of ``u_revmap0``.
 
@@ -138,7 +179,7 @@ error if setup or hold misses after the change. Nothing missed:
      - +4.0
    * - worst setup through a new gate, SS
      -
-     - +488.0
+     - +488.6
    * - worst hold through a new gate, FF
      -
      - +26.4
@@ -152,21 +193,21 @@ Sign-off
 The slice's run and the release top's, on the same build, read as release
 1.2's: the slice SIGNOFF PASS with 29 passed and the release top SIGNOFF
 PASS with 31 passed, every figure equal to runs/signoff.csv. The ECO's
-run, ``signoff run signoff/pdc_cache_eco1.toml -j 6``, fails on the corner
-spacing of six new wires and passes everything else::
+run, ``signoff run signoff/pdc_cache_eco1.toml -j 8`` on the stage's
+result above, passes (24 minutes)::
 
-   PASS  frozen       6 of 6 items passed, 91 s
-   PASS  equiv        6 of 6 items passed, 230 s
-   FAIL  routing      5 of 7 items passed, 601 s
-           fail rules/Corner_Spacing/M2: 5 in .../routing/violations.txt: _00461_ and _02939_ at 35.813 94.941 um, ...
-           fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: _02939_ and _06617_ at 35.703 111.876 um
-   FAIL  drc          3 of 5 items passed, 1885 s
-           fail rule/M2.S.6: 5 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (35.81, 94.94) in pdc_cache, ...
-           fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (35.70, 111.88) in pdc_cache
+   PASS  equiv        6 of 6 items passed, 100 s
+   PASS  frozen       6 of 6 items passed, 103 s
+   PASS  routing      6 of 6 items passed, 365 s
+   PASS  drc          3 of 3 items passed, 1360 s
    PASS  goals        7 of 7 items passed, 0 s
-   SIGNOFF FAIL pdc_cache_eco1 (not signed off): 30 passed; failed: routing, drc; not applicable: antenna, faults
+   SIGNOFF PASS pdc_cache_eco1: 32 passed; not applicable: antenna, faults
 
-The four items are listed in signoff/pending.
+The routing item ``rules`` reads 0 violations, and the deck found no
+marker (sign-off notes that it ran on 220 of the die's 1,100 windows). The
+same configuration without the rule check in the stage read SIGNOFF FAIL
+with 30 passed, on six corner-spacing markers in routing and drc (see
+"What failed on the way").
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +231,47 @@ The four items are listed in signoff/pending.
 The removed and restored fill cells count neither as removed nor as added.
 Setup at SS reads +17.7 ps and hold at FF +3.7 ps, as at the release top.
 IR drop (1.45% VDD, 1.60% VSS), power (136.2 mW at TT), mutants (27 of
-30, 17 of 20) and coverage (99.6%, 98.4%) equal the release top's.
+30, 17 of 20) and coverage (99.6%, 98.4%) equal the release top's. The
+figures are in the run's report.json. signoff/pending, which listed the
+six markers, is gone.
+
+The project's checks on the ECO'd top, ``make checks-eco1``, run after
+the ECO's sign-off, whose report its IR-drop target reads, pass: scan
+shift through all eight chains, flat timing in the func, shift, capture
+and atspeed modes at SS and FF (least hold +3.7 ps, ports to top), clock
+insertion 576.5 ps, neighbour skew at most 10.2 ps, SLVT 13.2% at the top
+and 9.5% flat, IR drop 1.60% at the top and 1.88% over both levels, and
+all 5,303 n-wells of the merged GDS tapped. Against the same checks on the
+route of commit 57b5113, one hop slack moved, top to ``u_slice1`` at SS
+from +135.1 to +135.2 ps.
+
+What failed on the way").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frozen figure
+     - Value
+     - Goal
+   * - ``cells_added``
+     - 25
+     - at most 25
+   * - ``cells_removed``
+     - 0
+     - at most 0
+   * - ``cells_resized``, ``cells_moved``
+     - 0, 0
+     -
+   * - ``nets_rerouted``
+     - 50
+     - at most 50
+
+The removed and restored fill cells count neither as removed nor as added.
+Setup at SS reads +17.7 ps and hold at FF +3.7 ps, as at the release top.
+IR drop (1.45% VDD, 1.60% VSS), power (136.2 mW at TT), mutants (27 of
+30, 17 of 20) and coverage (99.6%, 98.4%) equal the release top's. The
+figures are in the run's report.json. signoff/pending, which listed the
+six markers, is gone.
 
 The project's checks on the ECO'd top, ``make checks-eco1``, pass: scan
 shift through all eight chains, flat timing in the func, shift, capture
@@ -230,20 +311,37 @@ What failed on the way
   had been raised to the measured figure. That is why the stage now routes
   in a session of its own with every other net held.
 - Holding the other nets as special wires hides corner spacing from the
-  router. Sign-off's routing check finds six corner-spacing markers
-  between new and held wires, five on M2 and one on M3, for example::
+  router. The stage of commit 57b5113, without the rule check, routed in
+  two sessions (the first as session 1 above) and kept the second
+  session's wires. Its sign-off found six corner-spacing markers between
+  new and held wires, five on M2 and one on M3, and read SIGNOFF FAIL with
+  30 passed::
 
      Corner Spacing/M2: _02939_ and _07477_ at 35.664 94.977 um
 
-  There the via enclosure of the INIT flop's output net, ``_02939_``,
-  stands 8 nm in x and 18 nm in y from a held via enclosure's corner,
+  There a via enclosure of the INIT flop's output net, ``_02939_``, ends
+  3 nm past a held wire's end on the neighbouring track, 18 nm away,
   inside the 20 nm corner spacing. Widening every held M2 and M3 shape by
   2 nm was tried on the flow's ``gcd`` example with one buffer added: it
   closed the tracks next to every held wire, and the router left four
   violations on the changed net. A detailed route of the whole ECO'd
   database, to let the router repair the markers, was stopped after eight
   minutes, when its first pass was 70% through the die and stood at 112
-  violations. The six markers are open (signoff/pending).
+  violations. The rule check now finds six markers on the same route
+  (session 2), which shows it failing on that route, and the obstructions
+  repair them.
+- The routing script of commit 57b5113 still held the 2 nm widening of
+  the ``gcd`` trial, which that commit's recorded run had not used. Run
+  again on that run's placed DEF without the widening, at 7 threads, the
+  session wrote the run's wire list byte for byte; with it, the router's
+  first pass left 403 violations where the run's had 105. The widening is
+  out of the script.
+- An obstruction on a marker's box also closes the neighbouring track
+  there, so the router found new places that break corner spacing: three
+  and then two new markers followed the first six, and session 3 left two
+  shorts beside obstructions, which moved two cells. The stage allows ten
+  sessions and needed six. How many a later ECO needs is not known before
+  its run.
 - The routing session read the patches of the router's wires with the
   decoder's ``getRect``, which neither the Python nor the Tcl binding can
   call. The patches are now read from the wire's own entries. The stage's
@@ -279,8 +377,8 @@ unknown once reset has ended.
    * - release 1.2's routed netlists
      - fails like the released RTL (6 minutes)
    * - ECO'd top's routed netlist with the slice's
-     - ``PASS``, 176 answered ``STALE`` at 16 cycles (idle case 104 s,
-       local case 232 s, ``make four-state-eco1-netlist``)
+     - ``PASS``, 176 answered ``STALE`` at 16 cycles (idle case 106 s,
+       local case 240 s, ``make four-state-eco1-netlist``)
 
 The testbench presets the generation field of every map word to a random
 known value before reset, and leaves the valid bit and the location

@@ -299,20 +299,120 @@ set ::env(ECO1_ROUTE_DEF) $build_dir/eco1_placed.def
 set ::env(ECO1_ROUTE_NETS) $reports/eco1_changed_nets.txt
 set ::env(ECO1_ROUTE_WIRES) $build_dir/eco1_wires.txt
 set ::env(ECO1_ROUTE_REPORTS) $reports
+set ::env(ECO1_ROUTE_OBSTRUCTIONS) $reports/eco1_obstructions.txt
+close [open $reports/eco1_obstructions.txt w]
+source [file join [file dirname [info script]] wire_list.tcl]
+
+# RULE CHECK
+# The routing session sees the held wires as special wires, against which
+# the router checks no corner spacing. The routed changed nets are therefore
+# checked again with every net regular: the router's rule check runs over
+# the window of the new wires on the ECO'd database and on the release top,
+# each in a session of its own, and a marker that only the ECO'd database has
+# is the ECO's.
+set marker_pattern {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+proc read_markers {path} {
+  set report [open $path]
+  set text [read $report]
+  close $report
+  set markers {}
+  foreach {- type sources x1 y1 x2 y2 layer} [regexp -all -inline $::marker_pattern $text] {
+    lappend markers [list $type [lsort [split [string trim $sources] " "]] $layer $x1 $y1 $x2 $y2]
+  }
+  if {[llength $markers] != [regexp -all {violation type:} $text]} {
+    error "ECO 1: $path has markers that the stage cannot read"
+  }
+  return $markers
+}
+
+proc check_window {odb box report} {
+  set ::env(ECO1_CHECK_ODB) $odb
+  set ::env(ECO1_CHECK_BOX) $box
+  set ::env(ECO1_CHECK_REPORT) $report
+  exec openroad -no_init -threads [ord::thread_count] -exit \
+    [file join $::env(PROJECT_ROOT) flow/scripts/top_eco1_check.tcl] >@ stdout 2>@ stderr
+  return [read_markers $report]
+}
+
+# The window is the extent of the new wires' points, 1 um wider on each side.
+proc wire_window {path} {
+  set list [open $path]
+  set xs {}
+  set ys {}
+  while {[gets $list line] >= 0} {
+    set fields [split $line " "]
+    if {[lindex $fields 0] eq "point"} {
+      lappend xs [lindex $fields 2]
+      lappend ys [lindex $fields 3]
+    }
+  }
+  close $list
+  set margin [ord::microns_to_dbu 1.0]
+  return [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+}
+
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set attempt 1
+set attempts 10
 while {1} {
   write_def $build_dir/eco1_placed.def
   file delete $reports/eco1_drc.rpt
   if {![catch {exec openroad -python -no_init -threads [ord::thread_count] \
       [file join [file dirname [info script]] top_eco1_route.py] >@ stdout 2>@ stderr}]} {
-    break
+    utl::report "ECO 1: [read_wire_list $build_dir/eco1_wires.txt] nets routed"
+    write_db $build_dir/eco1_routed.odb
+    set window [wire_window $build_dir/eco1_wires.txt]
+    set release_markers [check_window $stage_input $window $reports/eco1_check_release.rpt]
+    set markers [check_window $build_dir/eco1_routed.odb $window $reports/eco1_check.rpt]
+    file delete $build_dir/eco1_routed.odb
+    set new_markers [lmap marker $markers {
+      if {$marker in $release_markers} continue
+      set marker
+    }]
+    utl::report "ECO 1: rule check over ([join [lmap value $window {ord::dbu_to_microns $value}] ", "]) um: [llength $markers] markers, [llength $release_markers] on the release top, [llength $new_markers] new"
+    if {[llength $new_markers] == 0} {
+      break
+    }
+    if {$attempt == $attempts} {
+      error "ECO 1: [llength $new_markers] rule-check markers left after $attempts routing sessions"
+    }
+    file rename -force $reports/eco1_check.rpt $reports/eco1_check_$attempt.rpt
+
+    # Each new marker must touch a changed net, since every other wire is the
+    # release top's. Its box becomes an obstruction on its layer in the next
+    # routing session, and the changed nets are routed again from nothing.
+    set listing [open $reports/eco1_obstructions.txt a]
+    foreach marker $new_markers {
+      lassign $marker type sources layer x1 y1 x2 y2
+      set touched [lmap source $sources {
+        if {[string range $source 4 end] ni $changed} continue
+        set source
+      }]
+      if {[llength $touched] == 0} {
+        error "ECO 1: the marker '$type' at $x1 $y1 on $layer touches no changed net"
+      }
+      set box [lmap value [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $value}]
+      lassign $box x1 y1 x2 y2
+      if {$x1 == $x2} { incr x1 -1; incr x2 }
+      if {$y1 == $y2} { incr y1 -1; incr y2 }
+      puts $listing "$layer $x1 $y1 $x2 $y2"
+      utl::report "ECO 1: $type on $layer at $x1 $y1 $x2 $y2 dbu between [join $sources " and "], obstructed"
+    }
+    close $listing
+    foreach name $changed {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    incr attempt
+    continue
   }
-  if {$attempt == 3 || ![file exists $reports/eco1_drc.rpt] || [file size $reports/eco1_drc.rpt] == 0} {
+  if {$attempt == $attempts || ![file exists $reports/eco1_drc.rpt] || [file size $reports/eco1_drc.rpt] == 0} {
     error "ECO 1: the route of the changed nets failed"
   }
   file rename -force $reports/eco1_drc.rpt $reports/eco1_drc_$attempt.rpt
-
   # A held wire can cover every access point of a new cell's pin, and the
   # router then leaves a short that it cannot clear. The new cell on the
   # marker's changed net that lies nearest the marker is legalized again
@@ -368,8 +468,6 @@ while {1} {
   }
   incr attempt
 }
-source [file join [file dirname [info script]] wire_list.tcl]
-utl::report "ECO 1: [read_wire_list $build_dir/eco1_wires.txt] nets routed"
 
 set placed [open $reports/eco1_new_cells.txt w]
 foreach cell $new_cells {

@@ -24,20 +24,6 @@ with open(os.environ["ECO1_ROUTE_NETS"]) as listing:
     routed = set(listing.read().split())
 
 # HELD NETS
-# The router keeps side spacing to special wires but checks no corner
-# spacing against them. On M2 and M3 the corner spacing (0.020 um) exceeds
-# the side spacing (0.018 um), so every held metal shape there also gets a
-# copy 2 nm wider on each side.
-widen = {"M2": 2, "M3": 2}
-
-
-def add_widened(special, layer, x_min, y_min, x_max, y_max):
-    margin = widen.get(layer.getName())
-    if margin:
-        odb.dbSBox_create(special, layer, x_min - margin, y_min - margin,
-                          x_max + margin, y_max + margin, "NONE")
-
-
 held = 0
 for net in block.getNets():
     if net.getName() in routed or net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
@@ -56,21 +42,34 @@ for net in block.getNets():
                     x, y = shape.getViaXY()
                     via = shape.getTechVia() or shape.getVia()
                     odb.dbSBox_create(special, via, x, y, "NONE")
-                    for box in via.getBoxes():
-                        add_widened(special, box.getTechLayer(), x + box.xMin(), y + box.yMin(),
-                                    x + box.xMax(), y + box.yMax())
                 else:
                     odb.dbSBox_create(special, shape.getTechLayer(),
                                       shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), "NONE")
-                    add_widened(special, shape.getTechLayer(),
-                                shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
         odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
 missing = [name for name in routed if block.findNet(name) is None]
 if missing:
     sys.exit(f"ECO 1 route: nets not in the DEF: {' '.join(sorted(missing))}")
-print(f"ECO 1 route: {held} nets held, {len(routed)} to route")
+
+# OBSTRUCTIONS
+# Where an earlier session's wires broke a rule against a held wire that
+# this session cannot see, such as corner spacing, the stage lists the
+# marker's box, and it is an obstruction here on the marker's layer, so
+# that no changed net's shape may come near it.
+tech_db = block.getDataBase().getTech()
+obstructed = 0
+with open(os.environ["ECO1_ROUTE_OBSTRUCTIONS"]) as listing:
+    for line in listing:
+        fields = line.split()
+        if len(fields) != 5:
+            sys.exit(f"ECO 1 route: obstruction line not understood: {line.strip()}")
+        layer = tech_db.findLayer(fields[0])
+        if layer is None:
+            sys.exit(f"ECO 1 route: obstruction on the unknown layer {fields[0]}")
+        odb.dbObstruction_create(block, layer, *[int(field) for field in fields[1:]])
+        obstructed += 1
+print(f"ECO 1 route: {held} nets held, {len(routed)} to route, {obstructed} obstructions")
 
 # ROUTING
 design.evalTclString("set_routing_layers -signal M2-M7 -clock M4-M7")

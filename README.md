@@ -15,8 +15,8 @@ and at `pdc_cache`, and flat timing and every own target pass
 (runs/release_1_2.rst). ECO 1 changes the signed-off top by a scripted
 functional ECO on its routed database, so that the reverse map's
 initialization sweep also clears every entry's slice, set and way. Its
-top is the hand-off (section ECO 1), and its sign-off is open on six
-corner-spacing markers of its new wires. Release 1.3, one clean run of
+top is the hand-off (section ECO 1), and its sign-off ends in SIGNOFF
+PASS. Release 1.3, one clean run of
 release 1.2 with the ECO applied, has not been run yet. The figures below come from that run, except the
 function figures (bench, mutants and coverage), which come from the
 `--record` runs of commit d795210 on the same build. That commit only adds
@@ -112,7 +112,7 @@ floorplan check on both levels. Other targets:
 | `make bus-layers` | the routed layer of every bus stretch and the pin table, written to doc/bus_layers.rst |
 | `make cache-power-sources` | copies the bump feed points that the top's grid stage writes to signoff/pdc_cache.power.toml |
 | `make eco1-source`, `make eco1-synth` | the patched copy of the RTL and testbenches under build/eco1/source, and its synthesis (the ECO's `files.synth`) |
-| `make eco1-final`, `make eco1-views` | the ECO stage on release 1.2's final top, its GDS with the slices merged, and its hand-off views |
+| `make eco1-final`, `make eco1-views`, `make eco1-picture` | the ECO stage on release 1.2's final top, its GDS with the slices merged, its hand-off views, and runs/top_layout_eco1.png from the GDS |
 | `make four-state-eco1`, `make four-state-eco1-netlist` | the patched four-state testbench on the patched RTL and its fail test on the released RTL, and the same testbench on the ECO'd top's routed netlist |
 | `make checks-eco1` | `make checks` on the ECO'd top |
 | `make model` | both Murphi models, outside CI |
@@ -187,6 +187,13 @@ After release 1.2:
   clears the location in the reverse-map sweep, and the four-state
   testbench's new case, which fails on the released RTL, passes on the
   patched RTL and on the ECO'd top's routed netlist (runs/eco1.rst).
+- ECO 1's routing: the stage routes only the 50 changed nets, with every
+  other net held as fixed wires, so `nets_rerouted` is 50 against the
+  bound of 50 derived from the logic difference, and the clock wires are
+  release 1.2's. The router checks no corner spacing against held wires,
+  so the stage checks each route with the router's rule check on the
+  ECO'd database and obstructs each new marker in the next route. The
+  ECO's sign-off passes (runs/eco1.rst).
 
 ## Open items
 
@@ -221,14 +228,10 @@ After release 1.2:
   ingress CRC. The first form of the change left six CRC registers
   undecided against the release netlist, and the form that the patch
   uses is proved (runs/eco1.rst).
-- ECO 1's routing: the stage routes the 50 changed nets with every other
-  net held as special wires, which keeps the clock wires and all other
-  wires of the release top (`nets_rerouted` 50 against the bound of 50),
-  but the router checks no corner spacing against special wires. Six new
-  wires stand inside the 20 nm corner spacing of held ones, five on M2 and
-  one on M3, and the ECO's sign-off fails routing and drc on them
-  (signoff/pending, runs/eco1.rst). Neither widening the held shapes nor a
-  detailed route of the whole ECO'd database repaired them.
+- ECO 1's route repair has no bound known before the run: the stage
+  obstructs each corner-spacing marker that its rule check finds and
+  routes again, and allows ten routing sessions. ECO 1 needed six, and a
+  later ECO may need more (runs/eco1.rst).
 - Release 1.3, the clean run of release 1.2 with ECO 1 applied, has not
   been run. The ECO figures below come from a build of release 1.2 made
   from empty on commit c02bb70, whose slice and release top give release
@@ -244,22 +247,22 @@ the RTL and of the four-state testbench in eco/, applied to a copy under
 build/eco1/source, and a scripted stage on release 1.2's final top
 database. The stage adds 24 AND gates and one buffer in free sites beside
 the reverse-map macros and routes only the 50 changed nets, in a session
-of its own where every other net is held as fixed wires. No cell or wire
-of the release top moved, and the pins, outline, placement and clock tree
-are kept, as the configuration's frozen check shows. Six of the new wires
-break corner spacing to held ones, so the ECO's sign-off is open (Open
-items). The ECO'd top is the hand-off (integration notes, "Hand-off
+of its own where every other net is held as fixed wires, and the router's
+rule check on the ECO'd database has each new marker obstructed in the
+next route. No cell or wire of the release top moved, and the pins,
+outline, placement and clock tree are kept, as the configuration's frozen
+check shows. The ECO's sign-off passes. The ECO'd top is the hand-off (integration notes, "Hand-off
 views"). The figures come from a build of release 1.2 made from empty on
 commit c02bb70, with the ECO stage of the commit that records them
 (runs/eco1.rst).
 
 | Figure | ECO'd top | Release 1.2 top | Run |
 |---|---|---|---|
-| Verdict | SIGNOFF FAIL, 30 passed, failed routing and drc on the six corner-spacing markers, now listed in signoff/pending | SIGNOFF PASS, 31 passed | `signoff run` of each, after the slice's run (SIGNOFF PASS, 29 passed, the figures of release 1.2) |
+| Verdict | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 31 passed | `signoff run` of each, after the slice's run (SIGNOFF PASS, 29 passed, the figures of release 1.2) |
 | Frozen | ports, pins, pin order, outline, placement and clock tree unchanged | | ECO sign-off |
 | Cells added, removed, resized, moved | 25, 0, 0, 0 (goals at most 25 and 0) | | ECO sign-off |
 | Nets rerouted | 50 (bound at most 50, derived from the logic difference before the run) | | ECO sign-off |
-| Corner-spacing markers | 5 on M2, 1 on M3 (routing and drc) | none | ECO sign-off |
+| Routing rules, deck markers | 0, 0 | 0, 0 | both top runs |
 | Setup at SS, hold at FF | +17.7 ps, +3.7 ps (est.) | +17.7 ps, +3.7 ps (est.) | both top runs |
 | Equivalence | equiv 6 of 6 against the patched RTL's synthesis, rtl passes | | ECO sign-off |
 | Flat timing | passes in all four modes at SS and FF, least hold +3.7 ps | | `make checks-eco1` |
