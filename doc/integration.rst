@@ -379,8 +379,9 @@ What is not signed off
 
 The block is signed off only when one ``make signoff`` run gives SIGNOFF
 PASS at both levels and the project's own checks pass. The README lists the
-verdict of the last run and every open item, and ``signoff/pending`` holds
-each open sign-off item with its figure (release 1.2 has none). Beyond
+verdict of the last run and every open item. An open sign-off item would
+stand in ``signoff/pending`` with its figure; there is none, and the file
+is absent. Beyond
 those, the following are outside what the block's sign-off can show:
 
 - The SRAM views of the ASAP7 kit are typical only, so every timing and

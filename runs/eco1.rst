@@ -204,7 +204,9 @@ result above, passes (24 minutes)::
    SIGNOFF PASS pdc_cache_eco1: 32 passed; not applicable: antenna, faults
 
 The routing item ``rules`` reads 0 violations, and the deck found no
-marker (sign-off notes that it ran on 220 of the die's 1,100 windows). The
+marker. Sign-off notes that the deck ran on 220 of the die's 1,100
+windows; which windows it drew was not read here, so whether they hold all
+new wires is not known. The
 same configuration without the rule check in the stage read SIGNOFF FAIL
 with 30 passed, on six corner-spacing markers in routing and drc (see
 "What failed on the way").

@@ -58,7 +58,7 @@ are in runs/slice_slew_eco.rst and runs/top_fanout_and_branches.rst.
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 and 17 (27 and 16 by the main bench alone), top 27 and 17 | both sign-off runs (runs/mutant_survivors.rst) |
 | Coverage | 90% of lines and branches | slice 100% and 99.5% (99.1% and 97.4% by the main bench alone), top 99.6% and 98.4% | both sign-off runs |
 | Scan shift | every chain shifts intact | 8 chains at each level pass | `make checks` |
-| CI time | 20 minutes | 12.6 min on a clean clone of commit 5dd509b at 8 threads with an empty HOME, with the ECO's function lane (lanes in runs/ci_lanes.rst) | `.ci/run` |
+| CI time | 20 minutes | 12.2 min on a clean clone of commit e553424 at 8 threads with an empty HOME, with the ECO's function lane (lanes in runs/ci_lanes.rst) | `.ci/run` |
 
 ## Layout of the repository
 
@@ -187,13 +187,11 @@ After release 1.2:
   clears the location in the reverse-map sweep, and the four-state
   testbench's new case, which fails on the released RTL, passes on the
   patched RTL and on the ECO'd top's routed netlist (runs/eco1.rst).
-- ECO 1's routing: the stage routes only the 50 changed nets, with every
-  other net held as fixed wires, so `nets_rerouted` is 50 against the
-  bound of 50 derived from the logic difference, and the clock wires are
-  release 1.2's. The router checks no corner spacing against held wires,
-  so the stage checks each route with the router's rule check on the
-  ECO'd database and obstructs each new marker in the next route. The
-  ECO's sign-off passes (runs/eco1.rst).
+- ECO 1's rerouted nets and corner spacing: `nets_rerouted` is 50 against
+  the bound of 50 derived from the logic difference, the clock wires are
+  release 1.2's, and the corner-spacing markers of the first held-wire
+  route are repaired in the stage, so the ECO's sign-off passes (section
+  ECO 1, runs/eco1.rst).
 
 ## Open items
 
@@ -273,7 +271,7 @@ commit c02bb70, with the ECO stage of the commit that records them
 | Scan shift, n-well trace | every chain intact, 5,303 n-wells tapped | | `make checks-eco1` |
 | Mutants, coverage | 27 of 30 and 17 of 20, 99.6% and 98.4% | the same | both top runs |
 | Four-state, never-created indexes | passes on the patched RTL and on the ECO'd netlist, fails on the released RTL | fails | `make four-state-eco1 four-state-eco1-netlist` |
-| CI time | 12.6 min at 8 threads on a clean clone of commit 5dd509b | | `.ci/run` |
+| CI time | 12.2 min at 8 threads on a clean clone of commit e553424 | | `.ci/run` |
 
 ## Release 1.2
 
